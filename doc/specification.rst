@@ -1,0 +1,923 @@
+=============================
+Callicarpa-HJE specification
+=============================
+
+.. |2^30| replace:: 2\ :sup:`30`
+.. |2^31| replace:: 2\ :sup:`31`
+.. |2^32| replace:: 2\ :sup:`32`
+
+Function
+========
+
+Callicarpa-HJE is a sliding-window symmetric hash-join engine. It joins two
+tuple streams, R and S, on a 64-bit key within a time window. Each stream
+enters on a 128-bit AXI4-Stream port. The top hashes each key to one of
+four slices and queues the tuple by slice and stream, in eight queues. Each
+slice takes the tuples of its two queues in timestamp order. For each tuple,
+which we call a probe, the slice writes the tuple into one way of its
+stream's table and in the same cycle reads all ways of the matching bucket in
+the other stream's table. It emits a 192-bit match record for each live entry
+with an equal key. The top merges the records of the four slices onto one
+384-bit AXI4-Stream result port, two records per beat. An APB port sets the
+window length and the hash seed, and reads a set of event counters.
+
+Everything runs on the core clock ``clk`` (1.2 GHz, 833 ps) except the APB
+half of the register block, which runs on ``pclk`` (100 MHz, asynchronous to
+``clk``). A slice
+sustains one tuple per cycle while its probes average at most one match. The
+clock is the combined minimum-frame rate of the two 400 GbE feeds that one
+engine serves (1.19 G tuples/s) rounded up, so the engine keeps up even when
+the hash sends all tuples to the same slice.
+
+The engine is built as four hardened slices (module ``hje_slice``, instances
+``u_slice0`` to ``u_slice3``) under a top (module ``hje``). The top holds the
+ingest, the queues, the head picks, the merge, the registers and the counters.
+Ports and registers are specified in *Callicarpa-HJE interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Unit (instances)
+     - Level
+     - Job
+   * - ``hje_ingest`` (``u_ingest_r``, ``u_ingest_s``)
+     - top
+     - Skid buffer, slice hash, queue-write stage with watermark, late drop,
+       punctuation and the lead-rule hold
+   * - ``hje_hash``
+     - top
+     - Seeded hash of a key
+   * - ``hje_queue`` (``u_queue_r0`` to ``u_queue_r3``, ``u_queue_s0`` to
+       ``u_queue_s3``)
+     - top
+     - 64-entry FIFO of two register-file macros with a flop prefetch, so a
+       head can pop every cycle
+   * - ``hje_pick`` (``u_pick0`` to ``u_pick3``)
+     - top
+     - Head pick, probe credits, bucket hash, dispatch register
+   * - ``hje_merge`` (``u_merge``)
+     - top
+     - Four record streams onto the result port, two records a beat
+   * - ``hje_apb_regs`` (``u_apb``)
+     - top
+     - APB slave, registers, configuration and snapshot crossings
+   * - ``hje_counters`` (``u_counters``)
+     - top
+     - Event counters and their snapshot
+   * - ``hje_slice`` (``u_slice0`` to ``u_slice3``)
+     - slice
+     - Bucket state, table access, compare, match buffer
+   * - ``hje_sram_256x128``, ``hje_regfile_64x64``, ``hje_clock_gate``,
+       ``hje_sync``, ``hje_reset_sync``
+     - both
+     - Wrappers of the memories, the clock gate and the synchronizers
+
+Design constants
+----------------
+
+The constants live in the package ``hje_pkg``. ``WAYS`` sets the size and is
+never overridden at an instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``WAYS``
+     - 4
+     - Ways per bucket (allowed range 3 to 6)
+   * - ``BUCKET_BITS``
+     - 8
+     - 256 buckets per table
+   * - ``HASH_ROWS``
+     - 10
+     - Output bits of the hash
+   * - ``SLICES``
+     - 4
+     -
+   * - ``QUEUE_DEPTH``
+     - 64
+     - Entries in the register-file part of a queue
+   * - ``QUEUE_LATENCY``
+     - set by the queue
+     - Write-to-head latency D of a queue (see Watermark delay)
+   * - ``PROBE_CREDITS``
+     - 6
+     - Probes a pick may have outstanding to its slice
+   * - ``MATCH_CREDITS``
+     - 6
+     - Records a slice may have outstanding to the merge
+   * - ``BURST_BOUND``
+     - 8
+     - B, the burst bound on matches
+   * - ``MATCH_BUFFER_DEPTH``
+     - 24
+     - Derived in Flow control
+   * - ``SLICE_SCAN_CHAINS``
+     - 4
+     - Scan chains per slice
+   * - ``TOP_SCAN_CHAINS``
+     - 21
+     - Scan chains at the top ports
+   * - ``SEED_RESET``
+     - ``64'h9E37_79B9_7F4A_7C15``
+     - Seed after reset
+   * - ``WINDOW_RESET``
+     - ``32'h0000_1000``
+     - Window after reset
+
+Formats
+=======
+
+A tuple is 128 bits.
+
+======== =========== ============================
+Bits     Field       Note
+======== =========== ============================
+63:0     key         join key
+95:64    timestamp   compared modulo |2^32|
+127:96   payload     carried into the record
+======== =========== ============================
+
+A punctuation beat uses only the timestamp field. Its key and payload are
+ignored.
+
+A match record is 192 bits. For an R probe the R fields come from the probe
+and the S fields from the table entry, and for an S probe the other way round.
+The key is the probe's key, which equals the entry's.
+
+======== ===============
+Bits     Field
+======== ===============
+63:0     key
+95:64    R timestamp
+127:96   R payload
+159:128  S timestamp
+191:160  S payload
+======== ===============
+
+A result beat carries up to two records, record 0 in bits 191:0 and record 1
+in bits 383:192. The beat's ``tkeep`` marks which records are present (see
+*Callicarpa-HJE interface*, section Result port).
+
+Hash
+====
+
+The hash turns a 64-bit key into ten bits ``h[9:0]`` under a 64-bit seed. Bit j
+is the parity of the key ANDed with row j, and row j is the seed rotated left
+by R[j] and XORed with the constant C[j]::
+
+    row[j] = rotl64(seed, R[j]) ^ C[j]
+    h[j]   = ^(key & row[j])            (XOR of all 64 bits)
+    R[j]   = (9 * j) mod 64
+
+The constants are the first ten outputs of the public splitmix64 generator
+started from state 0.
+
+=== ====== =========================
+j   R[j]   C[j]
+=== ====== =========================
+0   0      ``64'hE220_A839_7B1D_CDAF``
+1   9      ``64'h6E78_9E6A_A1B9_65F4``
+2   18     ``64'h06C4_5D18_8009_454F``
+3   27     ``64'hF88B_B8A8_724C_81EC``
+4   36     ``64'h1B39_896A_51A8_749B``
+5   45     ``64'h53CB_9F0C_747E_A2EA``
+6   54     ``64'h2C82_9ABE_1F45_32E1``
+7   63     ``64'hC584_133A_C916_AB3C``
+8   8      ``64'h3EE5_7890_41C9_8AC3``
+9   17     ``64'hF3B8_488C_368C_B0A6``
+=== ====== =========================
+
+The slice is ``{h[1], h[0]}`` and the bucket is ``h[9:2]``, with ``h[2]`` as
+bucket bit 0. The ingest computes the slice bits before the queue write. The
+pick computes the bucket bits from the popped tuple, one cycle after the pop,
+and sends them to the slice with the probe, so the slices need no seed. Both
+use the core's copy of the seed (see Configuration crossing).
+
+A worked example under ``SEED_RESET``, where row 0 is
+``64'h7C17_D180_0457_B1BA`` and row 1 is ``64'h008B_EC94_3541_4EC8``:
+
+============================= =========== ===== ==========
+Key                           ``h[9:0]``  Slice Bucket
+============================= =========== ===== ==========
+``64'h0``                     ``10'h000`` 0     ``8'h00``
+``64'h1``                     ``10'h128`` 0     ``8'h4A``
+``64'h0123_4567_89AB_CDEF``   ``10'h16A`` 2     ``8'h5A``
+``64'hFFFF_FFFF_FFFF_FFFF``   ``10'h3A7`` 3     ``8'hE9``
+============================= =========== ===== ==========
+
+Because each output bit ANDs the key with seed bits, a change of seed moves
+keys between buckets rather than relabelling whole buckets. Keys that collide
+under one seed therefore spread under another.
+
+Ordering
+========
+
+Timestamps are compared modulo |2^32| as signed differences. Timestamp a is
+older than b when ``(a - b) mod 2^32`` has bit 31 set. The engine processes the
+tuples of each slice in (timestamp, stream) order, with R before S on equal
+timestamps, and tuples of one stream with equal timestamps in arrival order.
+This order lets each R and S pair meet once, in the probe of whichever comes
+later.
+
+Queue-write stage
+-----------------
+
+Each ingest has a queue-write stage, which the beats of its stream reach in
+arrival order. Each stream has a watermark there, the highest timestamp that
+has passed the stage. A stream has started once its first beat (tuple or
+punctuation) has passed. Before that its watermark is invalid and its first
+beat is not late. For each beat the stage does the following:
+
+* A punctuation beat (``tuser[0]`` = 1) is not queued. If the stream has
+  started and the timestamp is older than the watermark, it is discarded.
+  Otherwise it sets the watermark to its timestamp. It counts in the stream's
+  punctuation counter either way.
+* A tuple whose timestamp is older than the watermark (stream started) is late.
+  It is dropped, counted in the stream's late counter, and leaves the watermark
+  unchanged.
+* Any other tuple is written to the queue of its slice and stream, and the
+  watermark becomes its timestamp. It counts in the stream's tuple counter.
+
+A tuple waits at the stage while its queue is full, and the watermark waits
+with it. The watermark therefore does not pass a tuple that is still upstream
+of its queue. A beat that waits blocks its stream, and ``tready`` falls once
+the skid buffer in front of the stage has filled.
+
+Lead rule
+---------
+
+A beat of stream X with timestamp t is also held at the stage, neither
+consumed nor raising the watermark, while any of these holds:
+
+a. X has started and the other stream Y has not. This never holds X's first
+   beat, but its second waits for Y's first.
+b. Y has started and t leads wY by more than |2^30|. Here wY is Y's watermark
+   as the picks see it (after the delay below) or any older value of it.
+c. t leads a valid head h of any of Y's four queues by more than |2^30|. Heads
+   registered one cycle earlier may be used.
+
+"t leads w by more than |2^30|" means that ``(t - w) mod 2^32`` has bit 31
+clear and is greater than ``32'h4000_0000``. Older values of wY or of the heads
+can only make a beat wait longer, which changes timing but not results.
+Late tuples and discarded punctuation are not held. They are dropped at once.
+
+The rule exists for a stream that ends early. Suppose R's last tuple is at
+1000 while S runs on to 3·|2^30| - 1, and R closes with punctuations at
+|2^30|, |2^31| and 3·|2^30| sent back to back. Without the hold, R's
+watermark would jump to ``32'hC000_0000``. The next S tuple at 2000 then gives
+``2000 - 32'hC000_0000 = 32'h4000_07D0``, which reads as positive, so S looks
+newer than R's watermark, never pops, and the S queues fill. With the hold,
+each R punctuation waits until S has come within |2^30| of it, and R's
+watermark climbs in step with S.
+
+Watermark delay
+---------------
+
+A tuple that passes the write stage in cycle c is visible at its queue's head
+from cycle c + D on, if all tuples ahead of it have popped, where D is
+``QUEUE_LATENCY``. The queue guarantees this with a fixed D. The picks see each
+watermark (value and started flag) delayed by the same D cycles, so a
+watermark cannot claim a tuple that is not yet visible at a head.
+
+Head pick
+---------
+
+Each slice has a pick. In each cycle it pops at most one head, and only
+with a probe credit available. With r and s the R and S heads, Rv and Sv their
+valid flags, and wR and wS the delayed watermarks with their valid flags:
+
+* R pops when ``Rv && ((Sv && !older(s, r)) || (!Sv && wS_valid && !older(wS, r)))``.
+* S pops when ``Sv && ((Rv && older(s, r)) || (!Rv && wR_valid && older(s, wR)))``.
+
+So R pops when it is not newer than the S head, or, with the S queue empty,
+when it is at most S's watermark. S pops only when it is strictly older than
+the R head, or than R's watermark when the R queue is empty. An S tuple at t
+therefore waits until R's watermark is strictly above t, which is why an
+ending stream must close with a punctuation (see Stream rules).
+
+Why the comparisons are sound
+-----------------------------
+
+Signed comparison gives the true order only between timestamps less than
+|2^31| apart. The lead rule keeps each pair that a pick compares (two heads,
+or a head and the other stream's delayed watermark) within |2^30|. Take such a
+pair, x of stream X and y of stream Y, where y passed its write stage first.
+When x passed, y was either at or behind a valid head of its queue, so rule c
+kept x at most |2^30| above that head and hence above y, or not yet visible,
+in which case y was at or above Y's delayed watermark and rule b kept x at
+most |2^30| above that. When y passed,
+the same rules kept y within |2^30| above X's delayed watermark, and x, which
+passed later and was not late, is at or above that watermark. The two values
+therefore lie within |2^30| of each other. Punctuation passes the same rules,
+so the argument covers watermarks too. Hold a and the stream rule on first
+beats cover the start, when one stream has no watermark yet.
+
+The hold cannot deadlock. Holds of type c clear by themselves, because a Y
+head that X leads by more than |2^30| is older than X's watermark and pops as
+soon as the older X heads in its slice have popped. Holds of type a clear when
+the other stream's first beat arrives. Both streams held by rule b would need
+tX > wY + |2^30| and tY > wX + |2^30|. Since each stream's next beat is at most
+|2^30| above its watermark (tX ≤ wX + |2^30|), that needs wX > wY and
+wY > wX at once, which is impossible.
+
+Stream rules
+------------
+
+The ordering above rests on three rules that the sources of R and S must keep.
+
+* Each stream carries a beat at least every |2^30| timestamp units, so
+  consecutive beats of one stream differ by at most |2^30|. A stream with no
+  tuples to send sends punctuation.
+* The first beats of the two streams lie within |2^30| of each other. A
+  stream's second beat waits until the other stream has sent its first, so a
+  source with nothing to send yet should open with a punctuation.
+* A stream that ends closes with punctuation above the other stream's last
+  timestamp, in steps of at most |2^30|. The steps may be sent back to back,
+  because the lead rule paces them.
+
+Outside these rules results are not defined. After a gap longer than |2^31|
+every beat of the stream reads as late, and only a core reset recovers.
+
+Slice pipeline
+==============
+
+A probe takes seven cycles from its pop to the slice port.
+
+===== ============== ===================================================================
+Cycle Where          Work
+===== ============== ===================================================================
+0     ``hje_pick``   Head pick and pop. The pick register captures the tuple and stream.
+1     ``hje_pick``   Bucket hash. The dispatch register loads valid, stream, tuple and bucket.
+2     boundary       Wires and buffers only. The slice input register loads.
+3     slice table    Issue from the input buffer, bucket state read and update, macro
+                     address, enables and write data.
+4     slice read     The macros drive read data, captured in flops next to the macros.
+5     slice compare  Key compares and window checks on all ways, validity mask.
+6     slice emit     The first match goes to the slice output register and later ones
+                     to the match buffer.
+===== ============== ===================================================================
+
+Without contention the first record of a probe popped in cycle 0 is at the
+slice port (``match_valid`` high) in cycle 7. The testbench asserts at most 8
+cycles from pop to slice port. Each signal between the top and a slice leaves
+a flop and enters a flop, so no combinational path and no ready loop crosses
+the boundary.
+
+Tables
+======
+
+Each slice holds two tables, one per stream. A table is 256 buckets of
+``WAYS`` ways, and each way is one ``fakeram_256x128`` macro, so a slice holds
+2 × ``WAYS`` macros. Macro instances are ordered R ways 0 to ``WAYS`` - 1, then
+S ways. All macros of a slice get the same address, the probe's bucket. An R
+probe writes one way of the R table and reads all ways of the S table, and
+an S probe does the reverse, so no macro is read and written in one cycle.
+
+Flops hold each bucket's state, a ring pointer ``ptr`` and a ``full`` bit per
+table. A probe of stream X at bucket b does the following in the table stage:
+
+* It writes the tuple into way ``ptr_X[b]`` of the X table and advances
+  ``ptr_X[b]`` by one modulo ``WAYS``. When the pointer wraps, ``full_X[b]``
+  becomes 1.
+* It takes the valid ways of the Y table at bucket b as all ways if
+  ``full_Y[b]`` is set and the ways below ``ptr_Y[b]`` otherwise.
+
+The state is read and updated in the same stage, so back-to-back probes to one
+bucket need no bypass. The update touches only the X table, so the Y state
+read by the probe cannot include its update. Core reset empties all buckets
+(``ptr`` = 0, ``full`` = 0).
+
+Window
+------
+
+An entry is live for a probe when it is valid and
+``(probe_ts - entry_ts) mod 2^32 <= window``, compared unsigned. For example,
+with the window at ``32'h1000`` an R entry at 100 matches S probes at 100 up
+to 100 + ``32'h1000`` but not at 100 + ``32'h1001``. Each probe uses the
+window value held in its slice when it passes the compare stage. A new window
+applies from some probe after it reaches the core. The exact probe is free,
+and the bound is given in *Callicarpa-HJE interface*, section Where requests
+meet.
+
+Note that the window check is modular. An entry that stays unwritten in its
+bucket for |2^32| timestamp units or more can read as live again, once
+``probe_ts - entry_ts`` wraps into the window. We accept this limit, and the
+reference model applies the same modular rule.
+
+Overwrites
+----------
+
+A write into a full bucket replaces the oldest way in ring order. It counts as
+one overwrite (``event_overwrite`` pulses once), whether or not the replaced
+entry was still live. Knowing that would need the old entry's timestamp, and
+the single-port macro cannot read it in the cycle of the write.
+
+Records
+-------
+
+The records of one probe leave the slice in way order. The order between
+records of different probes, of one slice or of several, is free.
+
+Flow control
+============
+
+Probe credits
+-------------
+
+Each pick starts with ``PROBE_CREDITS`` credits, spends one per pop, and gets
+one back per ``probe_credit`` pulse of its slice. The slice pulses
+``probe_credit`` when a probe leaves its input buffer, that is when the probe
+is issued into the table stage. The input buffer holds ``PROBE_CREDITS``
+probes, which is as many as can be outstanding, so it cannot overflow.
+
+The credit loop is six clock edges long:
+
+==== ==================================================
+Edge Event
+==== ==================================================
+1    Pop in cycle 0 spends the credit
+2    Dispatch register loads
+3    Slice input register loads
+4    Issue into the table stage sets the ``probe_credit`` flop
+5    The pick's credit input flop loads
+6    The credit counter loads, so the credit can be spent in cycle 6
+==== ==================================================
+
+Six credits therefore let a pick pop every cycle.
+
+Match buffer and burst bound
+----------------------------
+
+A probe can match up to ``WAYS`` entries, but a slice sends at most one record
+per cycle. The match buffer holds the records that wait. A probe is issued
+into the table stage only when the buffer's free entries (depth less occupancy
+less reservations) are at least ``WAYS``. The issue reserves ``WAYS`` entries,
+the unused ones are released after the compare, and the used ones when their
+records are written. The buffer cannot overflow under any traffic, including
+a stalled result port.
+
+One record a cycle can follow one probe a cycle only if matches come in
+bounded bursts. We state a burst bound B = ``BURST_BOUND`` = 8, so that any
+n consecutive probes of one slice yield at most n + B matches. The buffer is
+sized for B waiting records plus the reservations. When a probe is issued, up
+to three earlier probes hold reservations (in the read, compare and emit
+stages), so::
+
+    MATCH_BUFFER_DEPTH = B + WAYS * (3 + 1) = 8 + 4 * 4 = 24
+
+Record credits
+--------------
+
+The slice output register sends a record (a one-cycle ``match_valid`` pulse
+with ``match_record``) only with a record credit. The slice starts with
+``MATCH_CREDITS`` credits, and the merge pulses ``match_credit`` for a slice
+when one of that slice's records leaves its input FIFO. Each slice's records
+pass an input register in the merge before its FIFO of ``MATCH_CREDITS``
+entries. The loop is six edges long:
+
+==== ====================================================
+Edge Event
+==== ====================================================
+1    The slice output register loads a record and spends the credit
+2    The merge input register loads
+3    The record is written to the input FIFO
+4    The record leaves the FIFO and the ``match_credit`` flop is set
+5    The slice's credit input flop loads
+6    The slice's credit counter loads, so the output register can load again
+==== ====================================================
+
+Six credits let one slice send a record every cycle while the result port is
+ready.
+
+Throughput
+----------
+
+With both queues of one slice full, all tuples sent to that slice, the result
+port always ready and matches at the burst bound (one per probe on average),
+the slice pops every cycle. The workload run measures tuples accepted at the
+two ingest ports over 1,000 steady-state cycles and must report
+``slice_tuples_per_kcycle`` = 1000. A second run with 0 or 2 matches per probe
+at random reports a second figure, ``slice_tuples_random_per_kcycle``, which
+has no target.
+
+Clocks and resets
+=================
+
+Each clock domain has an active-low reset pin, ``rst_n`` for the core and
+``presetn`` for the APB block. Either reset may be asserted at any time, alone
+or together with the other, and the two may be released in any order.
+
+Reset synchronizer
+------------------
+
+All logic uses synchronous resets, because no ASAP7 scan flop has an
+asynchronous one. Each reset pin passes through its domain's
+``hje_reset_sync``, which synchronizes both assertion and release with two
+flops and has no asynchronous clear. Its output, ``reset_port``, feeds a short
+pipeline:
+
+* ``reset_port`` clears the handshake output flops first (``s_axis_r_tready``,
+  ``s_axis_s_tready`` and ``m_axis_res_tvalid`` for ``rst_n``, ``apb_pready``
+  for ``presetn``).
+* ``reset_logic`` is ``reset_port`` delayed by one cycle and resets the logic
+  behind those flops.
+* The handshake output flops are held in reset while either signal is
+  asserted. They clear one cycle before the logic enters reset and are
+  released together with it.
+
+No gate follows a handshake output flop, so a port's neighbour always samples
+a clean flop output. Because the port closes one cycle before its logic is
+cleared, no port accepts a transfer while the logic behind it is in reset.
+
+The slices get ``reset_logic`` through one flop at the top and one in the
+slice, so they enter and leave reset two cycles after the top's logic. Nothing
+can reach a slice in that gap, because the ingest stays closed until the
+configuration has arrived after a core reset.
+
+With ``test_mode`` = 1 the synchronizer passes the pin straight through, so
+the scan tester controls the resets. The port timing of each reset is given
+in *Callicarpa-HJE interface*, section Resets at the ports.
+
+Core reset alone
+----------------
+
+``rst_n`` empties the skid buffers, queues, picks, slices and merge, clears the
+watermarks and started flags, empties the buckets, clears the counters and
+returns the core's copy of the window and seed to ``WINDOW_RESET`` and
+``SEED_RESET``. Tuples and records in flight are lost, and no tuple from before
+the reset is joined with one after it. The APB block keeps working. After
+release the core requests the configuration, and the ingest ports open only
+once a transfer loaded after that request has delivered the seed and window
+(see Configuration crossing).
+
+APB reset alone
+---------------
+
+``presetn`` returns WINDOW, SEED_LO and SEED_HI to their reset values and
+abandons any snapshot, so counter reads return 0 until a new snapshot
+completes. The streams keep flowing. The release marks the
+configuration dirty, so the core's window returns to ``WINDOW_RESET`` when
+that transfer lands. The core keeps its seed until the next core reset, so
+after ``presetn`` alone SEED_LO and SEED_HI may differ from the seed in use.
+
+Both resets
+-----------
+
+Asserted together, the two resets act as above on their domains, and they
+may be released in either order. If ``rst_n`` is released first, the core
+keeps its ingest closed until the APB side is out of reset and has sent a
+marked transfer. The APB side marks its first transfer after release when it
+finds the core waiting. If ``presetn`` is released first, the APB side sends
+its dirty registers in an unmarked transfer, which the core captures without
+the seed after its release, and then marks the next transfer when it sees
+the core's request.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 60 ``clk`` periods and at least 5
+``pclk`` periods (50 ns at the nominal clocks). ``presetn`` must stay low for
+at least 4 ``pclk`` periods (40 ns).
+
+The core needs about six ``clk`` edges to bring the whole pipeline into
+reset (two synchronizer stages, the port stage, the logic stage and two more
+flops to the slices), and one edge in reset for each synchronous reset. Each
+array with state is in flops with a synchronous reset, so one edge clears it.
+The longer figure comes from the configuration handshake. The core's ``need``
+level is low while the core is in reset, and the APB side must see it low
+before it can see the next rise as a new request. Five ``pclk`` periods keep
+``need`` low across at least four ``pclk`` edges, so at least two samples are
+clean even if the first and the last go metastable. The configuration and
+snapshot handshakes are four-phase and level based, so either side can be
+reset at any point of a transfer and the other side finishes it after
+release.
+
+The APB side needs four edges (two synchronizer stages, the port stage and
+the logic stage) to clear its logic. Four ``pclk`` periods contain four edges,
+and one of them may be lost to metastability at the assertion, which still
+leaves the logic one edge in reset because the release is delayed by the same
+stages.
+
+Configuration crossing
+======================
+
+The window and the seed are written over APB into the registers WINDOW,
+SEED_LO and SEED_HI and carried to the core by a transfer register and a
+four-phase handshake. A window change applies from some probe after it lands.
+The seed, both halves together, is taken only after a core reset. A seed
+change is therefore two writes followed by an ``rst_n`` pulse, which also
+empties the queues and tables, and no pair spans it.
+
+APB side
+--------
+
+The transfer register is ``XFER = {mark, window[31:0], seed[63:0]}``. Its data
+flops have no reset, so ``presetn`` cannot tear a transfer. The APB side keeps
+these flags:
+
+* ``dirty`` is set by any write to WINDOW, SEED_LO or SEED_HI and by the
+  release of ``presetn``.
+* ``need_sync`` is the core's ``need`` level through ``hje_sync``.
+  ``mark_pending`` is set when ``need_sync`` is high and was low at the
+  previous edge. The previous value reads as low after ``presetn``, so a core
+  that is still waiting is marked again. ``mark_pending`` is cleared while
+  ``need_sync`` is low and when a marked transfer is loaded.
+* The handshake is idle when ``req`` = 0 and ``ack_sync`` = 0. When it is idle
+  and ``dirty`` or ``mark_pending`` is set, the APB side loads XFER with the
+  current register values and ``mark`` = ``mark_pending``, clears both flags
+  and sets ``req``.
+* When ``ack_sync`` = 1 it clears ``req``.
+
+XFER changes only while the handshake is idle, so it is stable whenever the
+core samples it. A write made during a transfer is sent in the next one, and
+the last write wins. ``apb_pready`` never waits for the core.
+
+Core side
+---------
+
+The core synchronizes ``req`` into ``req_sync`` and keeps an ``ack`` flop, a
+``ready`` flag and a ``fresh`` flag. ``fresh`` is set whenever the core, out of
+reset, sees ``req_sync`` = 0, and is cleared at each capture.
+
+* When ``req_sync`` = 1 and ``ack`` = 0, out of reset, the core captures. It
+  always takes the window. If ``mark``, ``fresh`` and ``need`` are all set it
+  also takes the seed and sets ``ready``. It then sets ``ack``.
+* When ``req_sync`` = 0 it clears ``ack``.
+* ``need`` is high when the core is out of reset and not ready.
+* Reset sets ``ready``, ``ack`` and ``fresh`` to 0, the window to
+  ``WINDOW_RESET`` and the seed to ``SEED_RESET``.
+
+The ingest keeps ``tready`` low while ``ready`` = 0. The hash uses the core's
+seed.
+
+Together the mark and the fresh flag make the core take its seed, and open
+the ingest, only from a transfer that was loaded after the APB side saw the
+request that follows the latest core release. Older transfers complete first
+and deliver only their window. For example, if the window is written while
+the core is in reset, the resulting transfer carries the old seed and waits
+for an ``ack``. After release the core captures it without the seed, because
+it did not see ``req`` rise after its release. The APB side meanwhile sees
+``need`` rise and sends a marked transfer with both seed halves as they are
+then, which the core takes.
+
+Counters and snapshot
+=====================
+
+Ten 32-bit wrapping counters run in the core domain and are cleared by
+``rst_n``.
+
+=============== ============================================================
+Counter         Counts
+=============== ============================================================
+``R_TUPLES``    R tuples written to a queue
+``S_TUPLES``    S tuples written to a queue
+``R_PUNCT``     R punctuation beats at the write stage, discarded ones included
+``S_PUNCT``     S punctuation beats at the write stage, discarded ones included
+``R_LATE``      R tuples dropped as late
+``S_LATE``      S tuples dropped as late
+``PROBES``      Pops, all slices
+``RECORDS``     Records sent on the result port
+``BEATS``       Result beats sent
+``OVERWRITES``  Writes into full buckets, all slices
+=============== ============================================================
+
+A held beat counts once, when it passes the write stage. APB reads the
+counters through a snapshot. A write of 1 to CONTROL.SNAPSHOT starts a
+four-phase handshake, the core copies all ten counters in one cycle into
+snapshot registers (which have no reset) and acknowledges. A request that the
+core sees while in reset waits for the release.
+
+Register map
+============
+
+The registers sit in the APB domain and are 32 bits wide at word addresses.
+Access rules, reset values, ``pslverr`` cases and timing are specified in
+*Callicarpa-HJE interface*, section APB registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 25 53
+
+   * - Offset
+     - Name
+     - Content
+   * - ``0x000``
+     - ID
+     - Constant ``0x484A_0001``
+   * - ``0x004``
+     - CONTROL
+     - SNAPSHOT request
+   * - ``0x008``
+     - STATUS
+     - SNAPSHOT_BUSY, CONFIG_BUSY, CORE_READY
+   * - ``0x010``
+     - WINDOW
+     - Window length in timestamp units
+   * - ``0x014``
+     - SEED_LO
+     - Seed bits 31:0
+   * - ``0x018``
+     - SEED_HI
+     - Seed bits 63:32
+   * - ``0x040`` to ``0x064``
+     - R_TUPLES to OVERWRITES
+     - Counter snapshot, one word per counter in the order of the table in
+       Counters and snapshot
+
+Scan and clock gating
+=====================
+
+The design has full scan. All flops are scan flops except those of
+``hje_reset_sync`` and ``hje_sync``. Chains are stitched per clock domain
+after placement and never end on a synchronizer's first stage. Each slice has
+four chains with separate scan ports, and the top threads them to its
+ports. The top adds one ``pclk`` chain and four ``clk`` chains, so
+21 chains reach the top ports. The chain map is given in *Callicarpa-HJE
+interface*, section Scan and test ports. The scan ports are declared in the
+RTL at both levels, and the RTL ties the scan outputs that placement will
+stitch to 0.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, both are 1 and both clocks run at 10 ns.
+
+``hje_clock_gate`` wraps the kit's integrated clock gate (``ICGx*``, instance
+``u_icg``) with ports ``clk``, ``enable``, ``scan_en`` and ``gated_clk``. Its
+test enable is driven by ``scan_en`` rather than ``test_mode``, so that scan
+capture still tests the functional enables. Clock gates cover the wide
+registers: the way-data capture, the match buffer (one gate per entry), the
+queue prefetch, the merge FIFOs and output skid buffer, and the ingest skid
+buffers.
+
+Floorplan and clocking
+======================
+
+The top routes on M1 to M7 and a slice on M1 to M6. M7 runs vertically in
+ASAP7, so top wires can cross a slice only from north to south. The engine is
+therefore built around a band along its south edge that holds all of the
+top's logic and its 16 queue macros, with the four slices above it.
+
+Slice
+-----
+
+The macros of a slice stand in one row of mirrored pairs, each pair an MY
+macro beside an R0 macro so that their pin edges face a shared channel. The
+``fakeram_256x128`` has all its signal pins on one edge, read data in the
+southern half and write data, address and enables in the northern half. The
+macro row sits along the north of the slice, so the read-data pins face the
+compare logic and the slice pins below. The pair channels hold the way-data
+capture flops and the write-data drivers. Their rows are too short for the
+stock tap insertion, so the floorplan script places their taps itself. All
+slice pins are on the south edge. The slice utilization is 52%, defined as
+standard-cell area (taps and clock tree included, fill and decap excluded)
+over the slice core less its macros.
+
+Engine
+------
+
+The four slices sit in two columns and two rows, all in R0, with channels of
+at most 12 um between them. The south slices meet the band directly. The north
+slices' buses run on M7 over the south slices and drop to their pins in the
+channel between the rows, which also holds their repeaters. Ingest pins are on
+the west edge beside the band, results on the east edge beside the band, and
+APB, scan, clocks and resets on the south edge. In the band the data runs from
+west to east: ingest and hash, the queues of the west column, then the queues
+of the east column, each column's picks under it, and the merge at the east
+end.
+
+One third of the M7 tracks over the whole engine is blocked for chip routes
+crossing the block, as routing blockages in a regular pattern (32 tracks of
+every 96, that is 2.048 um in every 6.144 um). A strip of rows along the north
+edge and M7 tracks up the east column are kept free for the ECO, which moves
+the result port to the north edge. The outline is a rectangle with width over
+height between 1.0 and 1.3.
+
+ECO revision
+------------
+
+A second revision moves the result port to the north edge and tightens the
+port budgets to 50% input delay on the ingest ports and 55% output delay on
+the result port. It is made as an ECO on the routed top. The netlist's logic,
+the clock tree and the slice databases stay as they are, no flop is added, and
+at most 10% of the top's instances may be added or moved. The ECO'd netlist
+must be equivalent to the unchanged RTL. The output skid buffer that drives
+the result port is therefore placed at the east end of the band, next to the
+pins of both revisions' routes up the east column.
+
+Clocking
+--------
+
+``clk`` enters on the south edge. The top's tree feeds the band and the four
+slice ``clk`` pins, and each slice has a tree behind its pin, which the
+top sees through the slice's timing model. ``pclk`` drives only the APB half of
+``hje_apb_regs`` in the band. Clock gates sit at the leaves of the trees. The
+ECO leaves all clock buffers and clock gates as placed.
+
+Power grid
+==========
+
+A slice has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The
+macros' supply stripes are on M4, and M5 straps over each macro tie them to
+the grid. The top has rails and M5 and M6 straps in the band, the
+channels and the north strip, and M7 straps over the whole engine that land on
+the slices' M6 pins. Its supply pins are on M7.
+
+The static drop limit is 3% per rail for the engine. Because the drops of the
+two levels add, it is split into 2% inside a slice, measured from the slice's
+M6 pins, and 1% in the top. At the typical corner's 0.70 V that is 14 mV and
+7 mV. The analysis counts 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for
+each ``fakeregfile_64x64``, so a slice's macros draw 24 mW (34 mA) and the
+top's 16 mW (23 mA). The logic's share comes from the workload run's activity.
+
+Sizes and margins
+=================
+
+Figures in this section are estimates from the plan until the trial placement
+measures them. Figures that rest on the macros' typical-only timing views are
+estimates at all corners.
+
+Slice size
+----------
+
+The slice width follows from its macro row. With a pair channel c and an edge
+margin e on each side::
+
+    W_slice = 2 * WAYS * 16.72 + WAYS * c + 2 * e
+
+At four ways, with c = 8 um and e = 5 um, the slice is 175.8 um wide. At six
+ways it widens to about 260 um, and the outline must be rechecked.
+
+The slice core area follows from the 52% utilization once the standard-cell
+area A_cells is known::
+
+    A_macros = 2 * WAYS * 16.72 * 84.0 = 11,236 um2      (four ways)
+    A_core   = A_macros + A_cells / 0.52
+    H_slice  = A_core / W_slice
+
+The plan expects sign-off's utilization figure, which counts macros as well,
+to read about 80% on this slice. That gives A_cells of about 0.37 × A_macros,
+or 4,170 um2 (0.17 um2 per cell at 24,000 cells). A_core is then about
+19,260 um2 and H_slice about 110 um, of which 84 um is the macro row. The
+README reports both utilization figures from the placed slice.
+
+The 377 pins of a slice fit along its south edge with room to spare (at
+two M5 tracks each they need 36 um of the 176 um edge).
+
+Engine size
+-----------
+
+With slice channels g = 12 um, an edge margin m = 5 um, a band of height
+H_band and a north strip H_north::
+
+    W_engine = 2 * W_slice + g + 2 * m               = 373.5 um
+    H_engine = H_band + 2 * H_slice + g + H_north
+
+The aspect limit of 1.3 needs H_engine ≥ 287 um, so the band must be at least
+46 um high with a 10 um north strip. The queue macros need 28 um and the top's
+15,000 cells about 13 um of rows at 52%. We take H_band = 65 um, which gives
+H_engine = 306 um and an aspect of 1.22. The 16 queue macros are 8.36 um wide
+each, so the eight under each column take 67 um of its 176 um.
+
+M7 has a 0.064 um pitch, so the engine has about 5,840 M7 tracks, of which a
+third is blocked. Each north slice has 377 signals, which cross the south slice
+below it on M7. Over one slice width 1,830 tracks remain free, so these buses
+take about 21% of them before power straps. After the ECO the result port's
+434 signals run up the east column to the north edge. At two thirds of the
+tracks free that needs at least 42 um of M7 width, and we keep 50 um.
+
+Timing budgets
+--------------
+
+The core clock period is 833 ps with 25 ps of setup uncertainty. The budgets
+below are the period less the uncertainty and, where a macro takes part, its
+derated timing. OCV takes a further 5% of each path's delay. The macros'
+clock-to-output of 218 ps and setup of 50 ps are typical figures, derated by
+10% to 240 ps and 55 ps.
+
+=============================== ===================================================
+Path                            Budget
+=============================== ===================================================
+Table stage (slice)             753 ps from the clock edge to the macro inputs, for
+                                the bucket state read, way select, fan-out to
+                                2 × ``WAYS`` macros and hold buffers. This is the
+                                slice's tightest path, so hold padding on a macro
+                                bus is shared ahead of its fan-out.
+Read stage (slice)              568 ps from macro output to the capture flops
+Head pick (top)                 808 ps for the compares against the other head
+                                and the watermark and the pop. The loop cannot be
+                                pipelined.
+Ingest inputs                   475 ps to the first flop (40% input delay), 392 ps
+                                after the ECO (50%)
+Result outputs                  433 ps from the clock edge to the pin (45% output
+                                delay), 350 ps after the ECO (55%)
+APB ports                       5 ns (50% of ``pclk``)
+Crossings between the clocks    833 ps of delay on each synchronized and qualified
+                                path
+=============================== ===================================================

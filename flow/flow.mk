@@ -1,0 +1,120 @@
+# Physical stages of both levels, included by the root Makefile after tools/tools.mk.
+# Each stage reads the database of the one before and writes its own folder under
+# $(BUILD)/LEVEL, so make restarts from the stage whose inputs changed.
+
+.PHONY: floorplan-slice place-slice repair-slice clock-slice abstract-slice \
+  floorplan-top place-top repair-top clock-top check-floorplan pictures
+
+FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan_chains.tcl
+
+# $(call run_stage,LEVEL,STAGE,NETLIST,SDC) runs flow/LEVEL/STAGE.tcl, or flow/lib/STAGE.tcl
+define run_stage
+@mkdir -p $(BUILD)/$(1)/$(2)
+FLOW_DESIGN=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
+  $(PNR_RUN) -log $(BUILD)/$(1)/$(2)/stage.log flow/lib/stage.tcl > /dev/null \
+  || { tail -20 $(BUILD)/$(1)/$(2)/stage.log; exit 1; }
+@cat $(BUILD)/$(1)/$(2)/summary.txt
+endef
+
+# Slice
+SLICE_FLOW := $(BUILD)/hje_slice
+SLICE_SDC := constraints/hje_slice_func.sdc
+SLICE_NETLIST := $(BUILD)/hje_slice/synth/netlist.v
+SLICE_SETUP := flow/hje_slice/setup.tcl $(FLOW_LIB)
+
+$(SLICE_FLOW)/floorplan/hje_slice.odb: $(SLICE_NETLIST) $(SLICE_SDC) flow/hje_slice/floorplan.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,floorplan,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/scan/hje_slice.odb: $(SLICE_FLOW)/floorplan/hje_slice.odb flow/lib/scan.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,scan,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/pdn/hje_slice.odb: $(SLICE_FLOW)/scan/hje_slice.odb flow/hje_slice/pdn.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,pdn,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/place/hje_slice.odb: $(SLICE_FLOW)/pdn/hje_slice.odb flow/hje_slice/place.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,place,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/repair/hje_slice.odb: $(SLICE_FLOW)/place/hje_slice.odb flow/lib/repair.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,repair,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/clock/hje_slice.odb: $(SLICE_FLOW)/repair/hje_slice.odb flow/hje_slice/clock.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,clock,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/place/hje_slice.def $(SLICE_FLOW)/place/hje_slice.v: $(SLICE_FLOW)/place/hje_slice.odb
+
+# The slice's abstract for the top: a LEF, and one timing model for each corner, each
+# written in a session of its own from an SDC without the port drivers.
+SLICE_ABSTRACT := $(SLICE_FLOW)/abstract
+SLICE_MODEL_SDC := $(SLICE_ABSTRACT)/model.sdc
+SLICE_VIEWS := $(SLICE_ABSTRACT)/hje_slice.lef $(SLICE_ABSTRACT)/hje_slice_slow.lib \
+  $(SLICE_ABSTRACT)/hje_slice_fast.lib $(SLICE_ABSTRACT)/hje_slice_typical.lib
+
+$(SLICE_MODEL_SDC): $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(SLICE_VIEWS) &: $(SLICE_FLOW)/clock/hje_slice.odb $(SLICE_MODEL_SDC) flow/lib/abstract.tcl $(SLICE_SETUP)
+	for corner in ss ff tt; do \
+	  FLOW_CORNER=$$corner FLOW_DESIGN=hje_slice FLOW_STAGE=abstract FLOW_BUILD=$(SLICE_FLOW) \
+	    FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_MODEL_SDC) \
+	    $(PNR_RUN) -log $(SLICE_ABSTRACT)/$$corner.log flow/lib/stage.tcl > /dev/null \
+	    || { tail -20 $(SLICE_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+
+floorplan-slice: $(SLICE_FLOW)/floorplan/hje_slice.odb
+place-slice: $(SLICE_FLOW)/place/hje_slice.odb
+repair-slice: $(SLICE_FLOW)/repair/hje_slice.odb
+clock-slice: $(SLICE_FLOW)/clock/hje_slice.odb
+abstract-slice: $(SLICE_VIEWS)
+
+# Top
+TOP_FLOW := $(BUILD)/hje
+TOP_SDC := constraints/hje_func.sdc
+TOP_NETLIST := $(BUILD)/hje/synth/netlist.v
+TOP_SETUP := flow/hje/setup.tcl $(FLOW_LIB) $(SLICE_VIEWS)
+
+$(TOP_FLOW)/floorplan/hje.odb: $(TOP_NETLIST) $(TOP_SDC) flow/hje/floorplan.tcl $(TOP_SETUP)
+	$(call run_stage,hje,floorplan,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/scan/hje.odb: $(TOP_FLOW)/floorplan/hje.odb flow/lib/scan.tcl $(TOP_SETUP)
+	$(call run_stage,hje,scan,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/pdn/hje.odb: $(TOP_FLOW)/scan/hje.odb flow/hje/pdn.tcl $(TOP_SETUP)
+	$(call run_stage,hje,pdn,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/place/hje.odb: $(TOP_FLOW)/pdn/hje.odb flow/hje/place.tcl $(TOP_SETUP)
+	$(call run_stage,hje,place,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/repair/hje.odb: $(TOP_FLOW)/place/hje.odb flow/lib/repair.tcl $(TOP_SETUP)
+	$(call run_stage,hje,repair,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/clock/hje.odb: $(TOP_FLOW)/repair/hje.odb flow/hje/clock.tcl $(TOP_SETUP)
+	$(call run_stage,hje,clock,$(TOP_NETLIST),$(TOP_SDC))
+
+floorplan-top: $(TOP_FLOW)/floorplan/hje.odb
+place-top: $(TOP_FLOW)/place/hje.odb
+repair-top: $(TOP_FLOW)/repair/hje.odb
+clock-top: $(TOP_FLOW)/clock/hje.odb
+
+# Floorplan and scan targets of both levels at one stage (CI checks the placed slice alone)
+CHECK_STAGE ?= clock
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+check-floorplan: $(SLICE_FLOW)/$(CHECK_STAGE)/hje_slice.odb $(TOP_FLOW)/$(CHECK_STAGE)/hje.odb
+	python3 scripts/check_floorplan.py --level hje_slice --def $(SLICE_FLOW)/$(CHECK_STAGE)/hje_slice.def \
+	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	python3 scripts/check_floorplan.py --level hje --def $(TOP_FLOW)/$(CHECK_STAGE)/hje.def \
+	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef
+
+# Layout pictures for runs/
+PICTURE_WIDTH ?= 800
+
+pictures:
+	@mkdir -p $(BUILD)/pictures
+	python3 scripts/layout_picture.py --def $(SLICE_FLOW)/$(CHECK_STAGE)/hje_slice.def --png runs/hje_slice_$(CHECK_STAGE).png \
+	  --width $(PICTURE_WIDTH) --log $(BUILD)/pictures/hje_slice.log \
+	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	python3 scripts/layout_picture.py --def $(TOP_FLOW)/$(CHECK_STAGE)/hje.def --png runs/hje_$(CHECK_STAGE).png \
+	  --width $(PICTURE_WIDTH) --log $(BUILD)/pictures/hje.log \
+	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef

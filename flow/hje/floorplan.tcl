@@ -1,0 +1,110 @@
+# hje floorplan: four slices above a band of top logic and queues
+
+read_lefs
+read_libraries {ss ff}
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+read_constraints
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slices [instances_of $slice_master]
+set queues [instances_of $queue_master]
+set slice_width [expr {double([[[lindex $slices 0] getMaster] getWidth]) / $dbu}]
+set slice_height [expr {double([[[lindex $slices 0] getMaster] getHeight]) / $dbu}]
+set queue_width [expr {double([[[lindex $queues 0] getMaster] getWidth]) / $dbu}]
+set queue_height [expr {double([[[lindex $queues 0] getMaster] getHeight]) / $dbu}]
+set site_width 0.054
+
+# Band height: the top's cells at the band's share of its rows, beside the queues. Blocks
+# move in steps of 2.16 um (a whole number of rows and of M4 and M5 tracks) and 0.432 um
+# across (sites and M5 tracks).
+set core_width [expr {2 * $slice_width + $column_channel}]
+set cell_area [expr {([cell_area_um2] + [scan_swap_area_um2]) * (1 + $expected_growth)}]
+set queue_area [expr {[llength $queues] * $queue_width * $queue_height}]
+set band_height [snap_up [expr {($cell_area / $band_utilization + $queue_area) / $core_width}] 2.16]
+
+# The outline must stay within 1.0 to 1.3 wide to high, which sets the least band.
+set fixed_height [expr {2 * $slice_height + $row_channel + $eco_strip_height + 2 * $core_margin}]
+set least_band [snap_up [expr {($core_width + 2 * $core_margin) / 1.3 - $fixed_height}] 2.16]
+if {$band_height < $least_band} {
+  set band_height $least_band
+}
+set core_height [expr {$band_height + $fixed_height - 2 * $core_margin}]
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin}]
+set die_uy [expr {$core_uy + $core_margin}]
+puts [format "band %.2f um high for %.0f um2 of cells; engine %.2f x %.2f um, width over height %.3f" \
+  $band_height $cell_area $die_ux $die_uy [expr {$die_ux / $die_uy}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Slices: u_slice0 and u_slice1 in the south row, u_slice2 and u_slice3 above them, even
+# numbers in the west column. A north slice's buses cross the south slice below it on M7.
+set south_y [expr {$core_ly + $band_height}]
+set north_y [expr {$south_y + $slice_height + $row_channel}]
+foreach slice $slices {
+  regexp {(\d+)$} [$slice getName] -> number
+  set x [expr {$core_lx + ($number % 2) * ($slice_width + $column_channel)}]
+  set y [expr {$number < 2 ? $south_y : $north_y}]
+  place_macro -macro_name [$slice getName] -location [list $x $y] -orientation R0 -exact
+  $slice setPlacementStatus LOCKED
+}
+
+# Queues: each column's four queues in a row at the bottom of the band, centred under the
+# column, R then S of the south slice, then of the north slice. The two register files of
+# a queue face each other across a channel that holds its prefetch flops.
+set pair_offset [snap_up [expr {$queue_width + $queue_channel}] $site_width]
+set pair_pitch [snap_up [expr {$pair_offset + $queue_width}] $site_width]
+for {set column 0} {$column < 2} {incr column} {
+  set centre [expr {$core_lx + $column * ($slice_width + $column_channel) + $slice_width / 2}]
+  set x [snap_down [expr {$centre - 2 * $pair_pitch}] 0.432]
+  foreach number [list $column [expr {$column + 2}]] {
+    foreach stream {r s} {
+      set low [lindex [instances_of_path $queue_master "u_queue_$stream$number.*low*"] 0]
+      set high [lindex [instances_of_path $queue_master "u_queue_$stream$number.*high*"] 0]
+      place_macro -macro_name [$low getName] -location [list $x $core_ly] -orientation MY -exact
+      place_macro -macro_name [$high getName] -location [list [expr {$x + $pair_offset}] $core_ly] -orientation R0 -exact
+      $low setPlacementStatus LOCKED
+      $high setPlacementStatus LOCKED
+      set x [expr {$x + $pair_pitch}]
+    }
+  }
+}
+
+# Rows along the north edge stay empty for the ECO's buffers. The blockage is soft because
+# the taps in those rows would fail a hard one.
+set strip_y [expr {$core_uy - $eco_strip_height}]
+set block [ord::get_db_block]
+set strip [odb::dbBlockage_create $block [expr {round($core_lx * $dbu)}] [expr {round($strip_y * $dbu)}] \
+  [expr {round($core_ux * $dbu)}] [expr {round($core_uy * $dbu)}]]
+$strip setSoft
+
+# M7 reservation for the chip's routes, and the ECO's column up the east side, which the
+# M7 supply straps may cross
+set m7 [[ord::get_db_tech] findLayer M7]
+set period [expr {$m7_reservation_period * [$m7 getPitch]}]
+set reserved [expr {$m7_reserved_tracks * [$m7 getPitch]}]
+set top [expr {round($die_uy * $dbu)}]
+set right [expr {round($die_ux * $dbu)}]
+for {set x 0} {$x + $reserved <= $right} {incr x $period} {
+  odb::dbObstruction_create $block $m7 $x 0 [expr {$x + $reserved}] $top
+}
+set column [odb::dbObstruction_create $block $m7 [expr {round(($die_ux - $eco_column_width) * $dbu)}] \
+  [expr {round($south_y * $dbu)}] $right $top]
+$column setExceptPGNetsObstruction
+
+# Taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+save_stage floorplan
+report_stage floorplan

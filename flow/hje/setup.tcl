@@ -1,0 +1,63 @@
+# hje settings
+
+# Libraries
+set slice_views $build_root/hje_slice/abstract
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef $slice_views/hje_slice.lef]
+set macro_libs(ss) [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib $slice_views/hje_slice_slow.lib]
+set macro_libs(ff) [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib $slice_views/hje_slice_fast.lib]
+set macro_libs(tt) [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib $slice_views/hje_slice_typical.lib]
+
+# Floorplan
+set slice_master hje_slice
+set queue_master fakeregfile_64x64
+set core_margin 2.16
+# The north slices' pins face the channel between the rows, which also holds their
+# repeaters. The columns need no channel, since no slice pin faces it, and a wide one
+# draws the merge and the north slices' buses off M7 into it.
+set row_channel 10.8
+set column_channel 2.16
+set queue_channel 4.32
+set eco_strip_height 5.4
+set macro_halo 1.08
+
+# The band is sized so that the top's cells fill its rows to this share once taps, buffering
+# and repair are in. It is looser than the slice because the band carries the ingest buses,
+# the records of all four slices and the result bus across its length.
+set band_utilization 0.45
+set expected_growth 0.12
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+
+# A third of the M7 tracks is blocked for the chip's own routes, in stripes of 16 tracks
+# every 48 over the whole engine. The ECO's result bus keeps a column of M7 free up the
+# east side, wide enough for 434 wires on the remaining two thirds of the tracks.
+set m7_reserved_tracks 16
+set m7_reservation_period 48
+set eco_column_width 48.0
+
+# Power grid
+set supply_pin_layer M7
+set strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_spacing 0.4
+
+# Placement
+set place_density 0.60
+
+# Clock tree
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Hold, in ps
+set hold_margin 4
+
+# Scan: chain 0 on pclk, chains 1 to 4 on clk; chains 5 to 20 run through the slices.
+set scan_chains(pclk) {0}
+set scan_chains(clk) {1 2 3 4}
+set scan_excluded_modules {hje_sync hje_reset_sync}
+set scan_excluded_flops {u_reset_core.* u_apb.u_reset_sync.* *.u_sync_*}
+set scan_band 5.4

@@ -20,7 +20,7 @@ package hje_pkg;
   localparam int QUEUE_DEPTH = 64;
 
   // Flow control
-  localparam int QUEUE_LATENCY = 2;
+  localparam int QUEUE_LATENCY = 3;
   localparam int PROBE_CREDITS = 6;
   localparam int MATCH_CREDITS = 6;
   localparam int BURST_BOUND = 8;

@@ -1,0 +1,155 @@
+# Callicarpa-HJE build
+
+include tools/tools.mk
+
+BUILD := build
+SLVT_MAX_PCT := 35
+SIGNOFF_JOBS ?= 3
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed test test-model bench-top bench-slice \
+  mutants mutants-top mutants-slice check-placed-slice \
+  check-floorplan-slice early-slice early-top ci signoff FORCE
+
+all: synth-slice synth-top
+
+# ASAP7 kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# $(call cell_libs,CORNER): LVT first, with the flops, then SLVT without flops
+cell_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+  $(foreach vt,LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib.gz)))
+
+SLOW_LIBS := $(call cell_libs,SS)
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+RAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+RAM_LEF := $(LEF_DIR)/fakeram_256x128.lef
+REGFILE_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
+REGFILE_LEF := $(LEF_DIR)/fakeregfile_64x64.lef
+
+include flow/flow.mk
+
+# RTL of each level, as its design description lists it
+design_files = $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
+SLICE_RTL := $(if $(wildcard designs/hje_slice.json),$(call design_files,designs/hje_slice.json),rtl/hje_pkg.sv $(filter-out rtl/hje_pkg.sv,$(wildcard rtl/*.sv)))
+TOP_RTL := $(if $(wildcard designs/hje.json),$(call design_files,designs/hje.json),rtl/hje_pkg.sv $(filter-out rtl/hje_pkg.sv,$(wildcard rtl/*.sv)))
+
+# A stage's stamp holds the checksums of its inputs and changes only when they do, so
+# that the stage reruns on new content but not on a touched file.
+define stamp_inputs
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# Slice synthesis
+SLICE_SYNTH := $(BUILD)/hje_slice/synth
+SLICE_LIBS := $(SLOW_LIBS) $(RAM_LIB)
+SLICE_SYNTH_INPUTS := $(SLICE_RTL) constraints/hje_slice_func.sdc tools/synth.tcl
+
+$(SLICE_SYNTH)/inputs.sha256: FORCE
+	$(call stamp_inputs,$(SLICE_SYNTH_INPUTS),$(SLICE_LIBS))
+
+$(SLICE_SYNTH)/netlist.v: $(SLICE_SYNTH)/inputs.sha256
+	$(call synthesize,hje_slice,$(@D),constraints/hje_slice_func.sdc,$(SLICE_RTL),$(SLICE_LIBS),$(CELL_LEFS) $(RAM_LEF),)
+
+$(SLICE_SYNTH)/cell_mix.txt: $(SLICE_SYNTH)/netlist.v scripts/cell_mix.py
+	python3 scripts/cell_mix.py $< --json $(@D)/cell_mix.json > $@
+	cat $@
+	python3 scripts/cell_mix.py $< --max-slvt $(SLVT_MAX_PCT) > /dev/null
+
+synth-slice: $(SLICE_SYNTH)/cell_mix.txt
+
+# Top synthesis, with each slice a black box timed by the slice's abstract once it exists
+TOP_SYNTH := $(BUILD)/hje/synth
+SLICE_ABSTRACT_LIB ?= $(BUILD)/hje_slice/abstract/hje_slice_slow.lib
+SLICE_ABSTRACT_LEF ?= $(BUILD)/hje_slice/abstract/hje_slice.lef
+TOP_LIBS = $(SLOW_LIBS) $(REGFILE_LIB) $(wildcard $(SLICE_ABSTRACT_LIB))
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/hje_func.sdc tools/synth.tcl $(wildcard $(SLICE_ABSTRACT_LIB))
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call stamp_inputs,$(TOP_SYNTH_INPUTS),$(TOP_LIBS))
+
+$(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs.sha256
+	$(call synthesize,hje,$(@D),constraints/hje_func.sdc,$(TOP_RTL),$(TOP_LIBS),$(CELL_LEFS) $(REGFILE_LEF) $(wildcard $(SLICE_ABSTRACT_LEF)),hje_slice)
+
+$(TOP_SYNTH)/cell_mix.txt: $(TOP_SYNTH)/netlist.v scripts/cell_mix.py
+	python3 scripts/cell_mix.py $< --json $(@D)/cell_mix.json > $@
+	cat $@
+	python3 scripts/cell_mix.py $< --max-slvt $(SLVT_MAX_PCT) > /dev/null
+
+synth-top: $(TOP_SYNTH)/cell_mix.txt
+
+# Slice equivalence, synthesized netlist against the RTL
+SLICE_EQUIV := $(BUILD)/hje_slice/equiv
+
+$(SLICE_EQUIV)/synth.pass: $(SLICE_SYNTH)/netlist.v $(SLICE_SYNTH)/inputs.sha256 tools/equiv.sh
+	rm -f $@
+	$(call prove_equal,hje_slice,$<,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV)/synth,$(SLICE_RTL),$(SLICE_LIBS),clk,)
+	touch $@
+
+equiv-slice: $(SLICE_EQUIV)/synth.pass
+
+# Model tests and testbench on both levels
+test: test-model bench-top bench-slice
+
+test-model:
+	python3 -m pytest -q tests
+
+bench-top:
+	$(SIGNOFF) signoff/hje.toml --only lock,design,bench --out $(BUILD)/signoff_test/hje
+
+bench-slice:
+	$(SIGNOFF) signoff/hje_slice.toml --only lock,design,bench --out $(BUILD)/signoff_test/hje_slice
+
+mutants: mutants-top mutants-slice
+
+mutants-top:
+	$(SIGNOFF) signoff/hje.toml --only mutants --out $(BUILD)/signoff_mutants/hje
+
+mutants-slice:
+	$(SIGNOFF) signoff/hje_slice.toml --only mutants --out $(BUILD)/signoff_mutants/hje_slice
+
+# Slice after global placement: constraints, macros and supplies, equivalence with the RTL
+SLICE_PLACED ?= $(BUILD)/hje_slice/place/hje_slice
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
+
+check-placed-slice: $(SLICE_PLACED).odb
+	CHECK_DB=$< CHECK_LIBS='$(SLICE_LIBS)' CHECK_SDC=constraints/hje_slice_func.sdc \
+	  $(PNR_RUN) -log $(BUILD)/hje_slice/check_placed.log scripts/check_placed.tcl
+
+equiv-slice-placed: $(SLICE_PLACED).v $(SLICE_SYNTH)/netlist.v
+	$(call prove_equal,hje_slice,$<,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV)/placed,$(SLICE_RTL),$(SLICE_LIBS),clk,--scan $(addprefix --ignore ,$(PHYSICAL_CELLS)))
+
+# Constraints and taps before routing
+early-slice: $(SLICE_PLACED).def
+	$(SIGNOFF) signoff/hje_slice.toml --early $< --out $(BUILD)/signoff_early_hje_slice
+
+early-top: $(TOP_SYNTH)/netlist.v
+	$(SIGNOFF) signoff/hje.toml --early $< --out $(BUILD)/signoff_early_hje
+
+check-floorplan-slice: $(SLICE_PLACED).def
+	python3 scripts/check_floorplan.py --level hje_slice --def $< --lef $(CELL_LEFS) $(RAM_LEF)
+
+ci: test mutants synth-slice synth-top check-placed-slice equiv-slice-placed early-slice early-top check-floorplan-slice
+
+# Whole sign-off from a clean checkout: the slice to its final layout and views, the top on
+# those views, then both sign-off runs and the floorplan and scan targets. The stages run
+# one make call after another, so that the top's synthesis sees the slice's views.
+SLICE_FINAL := $(BUILD)/hje_slice/final/hje_slice
+TOP_FINAL := $(BUILD)/hje/final/hje
+
+signoff:
+	$(MAKE) synth-slice equiv-slice
+	$(MAKE) $(SLICE_FINAL).def $(SLICE_FINAL).gds abstract-slice
+	$(MAKE) synth-top
+	$(MAKE) $(TOP_FINAL).def $(TOP_FINAL).gds
+	$(SIGNOFF) signoff/hje_slice.toml --out $(BUILD)/signoff/hje_slice
+	$(SIGNOFF) signoff/hje.toml --out $(BUILD)/signoff/hje
+	$(MAKE) check-floorplan CHECK_STAGE=final

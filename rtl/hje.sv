@@ -538,11 +538,13 @@ module hje
     probe_from_pop: assert property (@(posedge clk) disable iff (core_reset_logic !== 1'b0)
       probe_valid[k] |-> $past(r_pop[k] || s_pop[k], 2));
 
-    // Back-to-back probes of a slice never step back in (timestamp, stream) order. This
-    // holds while the streams keep to the 2^30 lead limit.
+    // Back-to-back probes of a slice never step back in (timestamp, stream) order. Two
+    // probes of one slice can lie any distance apart in time when the slice gets no tuple
+    // in between, so only a step back of at most 2^30 is taken as a fault.
     probe_order: assert property (@(posedge clk) disable iff (core_reset_logic !== 1'b0)
       probe_valid[k] && $past(probe_valid[k]) |->
-        !ts_older(tuple_ts(probe_tuple[k]), tuple_ts($past(probe_tuple[k]))) &&
+        !(ts_older(tuple_ts(probe_tuple[k]), tuple_ts($past(probe_tuple[k]))) &&
+          !ts_leads(tuple_ts($past(probe_tuple[k])), tuple_ts(probe_tuple[k]))) &&
         !(tuple_ts(probe_tuple[k]) == tuple_ts($past(probe_tuple[k])) &&
           !probe_stream[k] && $past(probe_stream[k])));
   end

@@ -10,6 +10,8 @@ module hje_reset_sync (
 
   logic stage_first;
   logic stage_last;
+  logic stage_last_n;
+  logic pin_reset_n;
   logic reset_sync;
 
   // Pin synchronizer
@@ -18,8 +20,23 @@ module hje_reset_sync (
     stage_last <= stage_first;
   end
 
-  // In test mode the pin drives the reset directly, so the scan tester controls it.
-  assign reset_sync = test_mode ? !rst_n : !stage_last;
+  // Test-mode bypass: reset_sync = test_mode ? !rst_n : !stage_last. It is built from kit
+  // cells because synthesis otherwise adds a consensus term through which the raw pin
+  // still reaches the logic reset in functional mode.
+  assign stage_last_n = !stage_last;
+
+  NAND2x1_ASAP7_75t_L u_bypass_pin (
+    .A (test_mode),
+    .B (rst_n),
+    .Y (pin_reset_n)
+  );
+
+  OA21x2_ASAP7_75t_L u_bypass_select (
+    .A1 (stage_last_n),
+    .A2 (test_mode),
+    .B  (pin_reset_n),
+    .Y  (reset_sync)
+  );
 
   // Logic reset one cycle later
   always_ff @(posedge clk) begin

@@ -314,7 +314,8 @@ module hje_slice
   logic [TUPLE_BITS-1:0] way_data [WAYS];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way_data
-    logic way_clk;
+    logic                  way_clk;
+    logic [TUPLE_BITS-1:0] data;
 
     hje_clock_gate u_gate (
       .clk       (clk),
@@ -324,8 +325,10 @@ module hje_slice
     );
 
     always_ff @(posedge way_clk) begin
-      way_data[way] <= read_stream ? sram_rdata[way] : sram_rdata[WAYS + way];
+      data <= read_stream ? sram_rdata[way] : sram_rdata[WAYS + way];
     end
+
+    assign way_data[way] = data;
   end
 
   // Live interval

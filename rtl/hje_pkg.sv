@@ -1,7 +1,7 @@
 package hje_pkg;
 
   // Table size
-  localparam int WAYS = 4;
+  localparam int WAYS = 3;
   localparam int BUCKET_BITS = 8;
   localparam int BUCKETS = 1 << BUCKET_BITS;
   localparam int WAY_BITS = (WAYS > 4) ? 3 : 2;

@@ -282,9 +282,11 @@ def test_same_key_keeps_last_ways():
     r_beats = [Beat.tuple(key, index, payload=index) for index in range(7)]
     close = [Beat.punct(50)]
     result = run(r_beats + close, [Beat.tuple(key, 20)] + close, window=WINDOW)
-    assert result.counters["OVERWRITES"] == 3
-    # Ways 0..3 hold payloads 4, 5, 6, 3 and records leave in way order
-    assert [split_record(record)["r_payload"] for record in result.records] == [4, 5, 6, 3]
+    assert result.counters["OVERWRITES"] == 7 - WAYS
+    # Way w keeps the last write whose index is w modulo WAYS (at four ways payloads 4, 5,
+    # 6, 3), and records leave in way order
+    kept = [max(index for index in range(7) if index % WAYS == way) for way in range(WAYS)]
+    assert [split_record(record)["r_payload"] for record in result.records] == kept
 
 
 # Burst bound

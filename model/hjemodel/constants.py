@@ -1,6 +1,6 @@
 """Sizes, reset values and hash constants shared with rtl/hje_pkg.sv."""
 
-WAYS = 4
+WAYS = 3
 BUCKET_BITS = 8
 BUCKETS = 1 << BUCKET_BITS
 SLICES = 4

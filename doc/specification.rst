@@ -264,8 +264,12 @@ b. Y has started and t leads wY by more than |2^30|. Here wY is Y's watermark
 c. t leads a valid head h of any of Y's four queues by more than |2^30|. Heads
    registered one cycle earlier may be used.
 
-"t leads w by more than |2^30|" means that ``(t - w) mod 2^32`` has bit 31
-clear and is greater than ``32'h4000_0000``. Older values of wY or of the heads
+"t leads w by more than |2^30|" means that ``(t - w) mod 2^32`` lies strictly
+between ``32'h4000_0000`` and ``32'hC000_0000``. A bit-31 test would not do,
+because a lead can grow in two steps of |2^30| (the first, of exactly |2^30|,
+passes) to |2^31|, which reads as negative. The rules keep every true step back
+within |2^30| (see below), so differences from ``32'hC000_0000`` up are the
+only ones that read as older. Older values of wY or of the heads
 can only make a beat wait longer, which changes timing but not results.
 Late tuples and discarded punctuation are not held. They are dropped at once.
 

@@ -69,11 +69,13 @@ package hje_pkg;
     return difference[TS_BITS-1];
   endfunction
 
-  // a leads b by more than 2^30
+  // a leads b by more than 2^30. A lead can reach 2^31 and beyond in steps of 2^30 (one
+  // step to exactly 2^30, which passes, then one more), so every difference up to 3 * 2^30
+  // counts as a lead; the rules keep a true step back within 2^30.
   function automatic logic ts_leads(input logic [TS_BITS-1:0] a, input logic [TS_BITS-1:0] b);
     logic [TS_BITS-1:0] difference;
     difference = a - b;
-    return !difference[TS_BITS-1] && (difference > 32'h4000_0000);
+    return (difference > 32'h4000_0000) && (difference < 32'hC000_0000);
   endfunction
 
 endpackage

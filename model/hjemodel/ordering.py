@@ -16,9 +16,9 @@ def older(a, b):
 
 
 def leads(a, b):
-    """a is more than 2^30 ahead of b (signed difference, bit 31 clear)."""
+    """a is more than 2^30 ahead of b: (a - b) mod 2^32 lies between 2^30 and 3 * 2^30."""
     difference = (a - b) & TS_MASK
-    return not difference & TS_SIGN and difference > LEAD_LIMIT
+    return LEAD_LIMIT < difference < TS_MASK + 1 - LEAD_LIMIT
 
 
 @dataclass

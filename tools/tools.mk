@@ -36,3 +36,8 @@ EQUIV_WALL_S ?= 1800
 # OPTIONS may hold --scan (scan stitched, scan_en held at 0) and --ignore CELL for physical cells
 prove_equal = tools/equiv.sh --top $(1) --netlist $(2) --stages $(3) --work $(4) \
   $(addprefix --clock ,$(7)) $(addprefix --lib ,$(6)) --wall $(EQUIV_WALL_S) $(8) -- $(5)
+
+# Own simulations beside sign-off (reset check, scan shift). They run the simulator with
+# its compile and run threads capped, because the simulator otherwise takes every core.
+SIM_THREADS ?= 4
+SIM_CAPPED = $(SIM_RUN) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)

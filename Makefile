@@ -153,3 +153,48 @@ signoff:
 	$(SIGNOFF) signoff/hje_slice.toml --out $(BUILD)/signoff/hje_slice
 	$(SIGNOFF) signoff/hje.toml --out $(BUILD)/signoff/hje
 	$(MAKE) check-floorplan CHECK_STAGE=final
+
+# Own checks beside sign-off: the four-state reset check of the top RTL and the scan shift
+# through every chain of the stitched netlists. To see the reset check fail, copy rtl/ into
+# build/ver/, drop the reset of s_axis_tready in the copy's hje_ingest.sv and run
+# make reset-check RESET_CHECK_RTL=<copy>. To see a scan shift fail, tie one flop's SI to
+# 1'b0 in a copy of a netlist and pass the copy as SCAN_SLICE_NETLIST or SCAN_TOP_NETLIST.
+.PHONY: reset-check scan-shift-slice scan-shift-top
+
+VER := $(BUILD)/ver
+RESET_CHECK_RTL ?= rtl
+RESET_CHECK_SEEDS ?= 1 2 3
+
+reset-check:
+	python3 scripts/reset_check.py --design designs/hje.json --rtl $(RESET_CHECK_RTL) --out $(VER)/reset_check
+	@for seed in $(RESET_CHECK_SEEDS); do \
+	  log=$(VER)/reset_check/seed_$$seed.log; \
+	  $(SIM_CAPPED) -f $(VER)/reset_check/files.f --top hje_reset_check_tb --seed $$seed > $$log 2>&1; \
+	  status=$$?; \
+	  echo "seed $$seed:"; \
+	  grep -E '^reset check' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET CHECK PASS' $$log; then \
+	    echo "reset check failed, see $$log"; \
+	    exit 1; \
+	  fi; \
+	done
+
+# The netlists are read where the physical flow left them and are not make prerequisites,
+# so that these targets never start a layout run. Chains are stitched at placement, so the
+# chain reports always come from there.
+SCAN_STAGE ?= place
+SCAN_SLICE_NETLIST ?= $(BUILD)/hje_slice/$(SCAN_STAGE)/hje_slice.v
+SCAN_TOP_NETLIST ?= $(BUILD)/hje/$(SCAN_STAGE)/hje.v
+SCAN_SLICE_CHAINS ?= $(BUILD)/hje_slice/place/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/hje/place/scan_chains.txt
+
+scan-shift-slice:
+	python3 scripts/scan_shift.py --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_SLICE_CHAINS) \
+	  --bench tb/hje_scan_slice_tb.sv --top hje_scan_slice_tb --out $(VER)/scan_slice \
+	  --simulator '$(SIM_CAPPED)'
+
+scan-shift-top:
+	python3 scripts/scan_shift.py --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
+	  --block-netlist $(SCAN_SLICE_NETLIST) --block-chains $(SCAN_SLICE_CHAINS) \
+	  --bench tb/hje_scan_top_tb.sv --top hje_scan_top_tb --out $(VER)/scan_top \
+	  --simulator '$(SIM_CAPPED)'

@@ -42,7 +42,9 @@ changes (L), and budgets (B).
        the rule "worst case of every probe past the table stage" lets a second
        4-match probe in while 4 entries are free, and 8 records are lost.
      - Each issue reserves ``WAYS`` entries and needs ``WAYS`` free entries
-       after all reservations. Unused entries are released after the compare.
+       after all reservations. Unused entries are released at emit. At three
+       ways the buffer has 21 entries, so a probe issues only while 3 are
+       free after the buffered records and the reservations.
      - ``backpressure``, with an assertion that the buffer never overflows
    * - O3
      - serious
@@ -50,7 +52,8 @@ changes (L), and budgets (B).
        the feed rate. Random 0 or 2 matches give 970 tuples per kcycle with a
        32-record buffer, and about 76 records would be needed for 992.
      - The burst bound B = 8 is stated, and the buffer holds B plus the
-       reservations (24 entries). The sustained run keeps matches at B.
+       reservations, B + 4 × ``WAYS`` rounded up to whole rows of ``WAYS``
+       (21 entries at three ways). The sustained run keeps matches at B.
      - ``workload`` (``slice_tuples_per_kcycle`` must be 1000) and
        ``random02`` (reports its own figure)
    * - O4
@@ -122,7 +125,8 @@ changes (L), and budgets (B).
        against the other.
      - The floorplan check computes the 52% figure by the specification's
        definition, and the README shows it beside sign-off's figure.
-       Utilization is not a locked limit.
+       Utilization is not a locked limit. The trial placement at three ways
+       reads 51.6% by the specification and 74.7% in sign-off's figure.
      - ``scripts/check_floorplan.py``
    * - B2
      - serious
@@ -131,8 +135,10 @@ changes (L), and budgets (B).
        5,700 macro inputs).
      - ``WAYS`` is set from the trial placement's count plus the expected
        tree and hold cells. Hold padding on a macro bus is shared ahead of its
-       fan-out.
-     - the cell-count record of the trial placement
+       fan-out. The engine placed at about 161,600 cells at four ways and
+       about 153,600 at three, so ``WAYS`` is 3, the nearest to 111,000
+       within 3 to 6.
+     - the cell counts of the trial placements at four and three ways
 
 Lesser points were also taken into the plan. The clock gates' test enable is
 driven by ``scan_en`` so that capture tests the enables. An ending stream
@@ -192,3 +198,32 @@ The second review found three more faults in the fixed plan.
        the seed and opens the ingest only on a marked transfer whose request
        it saw rise after its release.
      - ``apb_reset``
+
+Found by the testbench
+======================
+
+The testbench found one more fault in the design as specified. It is kept here
+in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - serious
+     - The lead rule tested a lead with bit 31 clear and more than |2^30|.
+       An R tuple waits at the head of a queue whose slice is stalled, and S
+       climbs past it through punctuation in two steps of |2^30|. The first
+       step, of exactly |2^30|, passes. The second puts S |2^31| ahead of the
+       R head, which the test read as a step back, so S's next tuple to that
+       slice was not held, popped before the R head, and the pair was lost.
+     - A lead is any difference ``(t - w) mod 2^32`` strictly between
+       |2^30| and 3·|2^30|. The stage never sees a true step back of more
+       than |2^30| or a lead of more than |2^31|, so the test is exact, and
+       the specification's soundness argument now shows both bounds.
+     - ``gap``

@@ -182,6 +182,16 @@ cycle after a held beat lets the buffer fill. ``tready`` is low while:
 * a beat is held at the write stage because its queue is full or by the lead
   rule, and the skid buffer has filled behind it.
 
+The lead rule (specification section Lead rule) holds a beat while its
+timestamp t leads the other stream's watermark w, or the head of one of the
+other stream's queues, by more than |2^30|, that is while
+``(t - w) mod 2^32`` lies strictly between ``32'h4000_0000`` and
+``32'hC000_0000``. For example, with the other stream's watermark at
+``32'h0000_0100``, beats up to ``32'h4000_0100`` pass and a beat at
+``32'h8000_0100`` waits. A source whose stream has ended must therefore keep
+sending punctuation as the other stream advances, or the other port's
+``tready`` falls and stays low once that stream is |2^30| ahead.
+
 A beat once accepted is either queued, counted as late or punctuation, or lost
 in a later core reset. Nothing else drops a beat.
 
@@ -200,7 +210,10 @@ Bits               Field        Present when
 
 A valid beat always has ``tkeep[23:0]`` all ones. ``tkeep[47:24]`` is either all
 ones or all zeros, and no beat carries record 1 without record 0. The bits of
-an absent record carry no meaning. There is no ``tlast``.
+an absent record carry no meaning. There is no ``tlast``. While ``tvalid`` is
+low, ``tkeep`` reads 0. The one exception is the cycle after a core reset has
+withdrawn a beat of two records, in which ``tkeep[47:24]`` can still read all
+ones.
 
 ``tvalid``, ``tdata`` and ``tkeep`` come from flops. Once ``tvalid`` is high,
 the beat is held unchanged until it is taken, except that a core reset
@@ -242,11 +255,15 @@ have closed with punctuation.
 APB registers
 =============
 
-The APB slave has zero wait states. It loads ``apb_pready``, ``apb_prdata``
+The APB slave has zero wait states outside the first cycles after
+``presetn`` (see Resets at the ports). It loads ``apb_pready``, ``apb_prdata``
 and ``apb_pslverr`` at the ``pclk`` edge that ends the setup phase
 (``apb_psel`` = 1, ``apb_penable`` = 0). In the access phase ``apb_pready`` is
 1 and the transfer completes at the next edge, so each transfer takes two
-``pclk`` cycles. A write takes effect at the edge that completes it.
+``pclk`` cycles. An access phase found with ``apb_pready`` low, which happens
+only after a ``presetn``, loads the three flops at the next edge out of reset,
+and the transfer completes one cycle later. A write takes effect at the edge
+that completes it.
 ``apb_pready`` is 0 outside access phases, and ``apb_prdata`` and
 ``apb_pslverr`` are valid only while it is 1. ``apb_prdata`` is 0 for writes
 and for errors. There is no ``pstrb``, and a write sets all 32 bits.
@@ -358,14 +375,17 @@ Bit                 Reads 1 while
 =================== ==========================================================
 0 SNAPSHOT_BUSY     a snapshot is requested or its handshake has not yet
                     returned to idle
-1 CONFIG_BUSY       a written WINDOW or seed value, or a core request for the
-                    configuration, has not yet been delivered to the core
+1 CONFIG_BUSY       a written WINDOW or seed value waits to be sent, a mark
+                    for the core's request is pending, or a transfer is in
+                    flight (``req`` high, or the core's acknowledge still
+                    seen high in ``pclk``)
 2 CORE_READY        the core has taken its seed and window since its latest
                     reset (synchronized into ``pclk``)
 =================== ==========================================================
 
-After ``presetn`` CONFIG_BUSY reads 1 until the transfer that the release
-starts has landed.
+After ``presetn`` CONFIG_BUSY reads 1 until the handshake of the transfer
+that the release starts has returned to idle. It therefore falls a few
+``pclk`` cycles after the core has taken the value.
 
 Errors
 ------
@@ -408,8 +428,9 @@ Typical sequences
 -----------------
 
 To change the window, write WINDOW. CONFIG_BUSY reads 0 once the core has the
-value. To change the seed, write SEED_LO and SEED_HI, then pulse ``rst_n`` for
-at least its minimum length and wait for CORE_READY = 1. To read the counters,
+value and the handshake is idle again. To change the seed, write SEED_LO and
+SEED_HI, then pulse ``rst_n`` for at least its minimum length and wait for
+CORE_READY = 1. To read the counters,
 write 1 to CONTROL, wait for SNAPSHOT_BUSY = 0 and read the ten counter
 registers, which then hold values from one cycle.
 
@@ -497,7 +518,9 @@ slice, and each output leaves one.
    * - ``cfg_window``
      - in
      - 32
-     - Window length, a level that changes rarely
+     - Window length, a level that changes rarely. A probe uses the value
+       that this port has in the cycle in which the probe issues into the
+       table stage.
    * - ``event_overwrite``
      - out
      - 1
@@ -520,11 +543,12 @@ The top sends a probe only against a credit. After reset it holds
 have more probes outstanding (sent and not yet credited) than that, and the
 slice cannot have more records. ``probe_valid`` may be high in every cycle.
 
-Without contention the first record of a probe has ``match_valid`` high five
-cycles after the probe's ``probe_valid``, and the probe's ``probe_credit``
-pulse comes two cycles after it. A probe waits in the input buffer while the
-match buffer lacks free entries or the table stage is busy, and a record
-waits for a record credit. Both only delay the pulses.
+Without contention a probe issues into the table stage in the cycle after
+its ``probe_valid``, its ``probe_credit`` pulse comes one cycle later, and its
+first record has ``match_valid`` high five cycles after ``probe_valid``. A
+probe waits in the input buffer while the match buffer lacks free entries or
+the table stage is busy, and a record waits for a record credit. Both only
+delay the pulses.
 
 Resets at the ports
 ===================
@@ -584,14 +608,17 @@ APB reset alone
    * - While ``presetn`` is low
      - ``apb_pready`` stays 0. The ingest and result ports keep running.
    * - ``presetn`` rises
-     - The APB logic leaves reset at edge 4 (5). A transfer whose setup phase
-       ends at edge 5 or later has no wait state. A transfer that began
-       earlier completes with wait states, at edge 6 at the latest. The
+     - ``apb_pready`` can rise again from edge 4 (5), and the APB logic leaves
+       reset at that edge. A transfer whose setup phase ends at edge 4 (5) or
+       later has no wait state. A transfer that began earlier, including one
+       left in its access phase when ``presetn`` fell, gets wait states and
+       completes at edge 5 (6). A write completed then takes effect. The
        registers read their reset values, counters read 0 and CONFIG_BUSY
-       reads 1 until the core has the reset window.
+       reads 1 until the reset window has been delivered and the handshake
+       is idle again.
    * - First accepting cycle
      - A transfer started in the first cycle after the release completes at
-       edge 5 or 6.
+       edge 5 (6).
 
 After ``presetn`` alone the core's window returns to ``WINDOW_RESET``
 (``0x0000_1000``) when the transfer started by the release lands, no later

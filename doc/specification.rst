@@ -90,8 +90,9 @@ never overridden at an instance.
      - Value
      - Meaning
    * - ``WAYS``
-     - 4
-     - Ways per bucket (allowed range 3 to 6)
+     - 3
+     - Ways per bucket (allowed range 3 to 6), set from the trial placement
+       count (see Size)
    * - ``BUCKET_BITS``
      - 8
      - 256 buckets per table
@@ -105,20 +106,22 @@ never overridden at an instance.
      - 64
      - Entries in the register-file part of a queue
    * - ``QUEUE_LATENCY``
-     - set by the queue
+     - 3
      - Write-to-head latency D of a queue (see Watermark delay)
    * - ``PROBE_CREDITS``
      - 6
-     - Probes a pick may have outstanding to its slice
+     - Probes a pick may have outstanding to its slice, one per cycle of the
+       credit loop
    * - ``MATCH_CREDITS``
      - 6
-     - Records a slice may have outstanding to the merge
+     - Records a slice may have outstanding to the merge, one per cycle of
+       the credit loop
    * - ``BURST_BOUND``
      - 8
      - B, the burst bound on matches
    * - ``MATCH_BUFFER_DEPTH``
-     - 24
-     - Derived in Flow control
+     - 21
+     - Derived in Flow control (``MATCH_DEPTH`` in ``hje_slice``)
    * - ``SLICE_SCAN_CHAINS``
      - 4
      - Scan chains per slice
@@ -285,11 +288,15 @@ watermark climbs in step with S.
 Watermark delay
 ---------------
 
-A tuple that passes the write stage in cycle c is visible at its queue's head
-from cycle c + D on, if all tuples ahead of it have popped, where D is
-``QUEUE_LATENCY``. The queue guarantees this with a fixed D. The picks see each
-watermark (value and started flag) delayed by the same D cycles, so a
-watermark cannot claim a tuple that is not yet visible at a head.
+A tuple that passes the write stage loads the ingest's write register, and the
+stream's watermark register loads at the same edge. A tuple that is in the
+write register in cycle t is visible at its queue's head from cycle t + D on,
+if all tuples ahead of it have popped, where D = ``QUEUE_LATENCY`` = 3 (the
+register-file write, the register-file read and the head load). The picks see
+each watermark (value and started flag) through the same three stages, two in
+the ingest and one in the pick, so a watermark cannot claim a tuple that is not
+yet visible at a head. The lead rule reads the other stream's watermark with
+the same delay.
 
 Head pick
 ---------
@@ -311,18 +318,38 @@ Why the comparisons are sound
 -----------------------------
 
 Signed comparison gives the true order only between timestamps less than
-|2^31| apart. The lead rule keeps each pair that a pick compares (two heads,
-or a head and the other stream's delayed watermark) within |2^30|. Take such a
-pair, x of stream X and y of stream Y, where y passed its write stage first.
-When x passed, y was either at or behind a valid head of its queue, so rule c
-kept x at most |2^30| above that head and hence above y, or not yet visible,
-in which case y was at or above Y's delayed watermark and rule b kept x at
-most |2^30| above that. When y passed,
-the same rules kept y within |2^30| above X's delayed watermark, and x, which
-passed later and was not late, is at or above that watermark. The two values
+|2^31| apart, and the lead test reads a true difference correctly only from
+-|2^30| up to just below 3·|2^30|. We show that each pair that a pick compares
+(two heads, or a head and the other stream's delayed watermark) lies within
+|2^30|, and that every difference tested at a write stage lies between
+-|2^30| and |2^31|. We argue in the order in which beats pass their stages, so
+every earlier test may be taken as correct.
+
+The key step is this. When a beat x of stream X passes, it is at most |2^30|
+above every tuple y of Y that has passed but not yet popped. Either y is
+visible, at or behind a valid head h of its queue, and rule c kept x at most
+|2^30| above h and hence above y, or y is not yet visible, in which case y is
+at or above Y's delayed watermark and rule b kept x at most |2^30| above that.
+Rule b also keeps x at most |2^30| above Y's delayed watermark itself.
+
+Now take a pair that a pick compares, x of X and y of Y, where y passed its
+write stage first. By the key step x is at most |2^30| above y. When y passed,
+rule b kept it at most |2^30| above X's delayed watermark, and x, which passed
+later and was not late, is at or above that watermark. The two values
 therefore lie within |2^30| of each other. Punctuation passes the same rules,
 so the argument covers watermarks too. Hold a and the stream rule on first
 beats cover the start, when one stream has no watermark yet.
+
+At the write stage, take a beat t of X and a value w of Y that rule b or c
+tests it against. X's previous beat x' passed at most |2^30| above w, by the
+key step if w had passed by then, and otherwise because w passed later, was
+not late, and so is at or above the Y watermark that rule b held x' to. The
+stream rules put t at most |2^30| above x', so t - w ≤ |2^31|. In the other
+direction, w passed at most |2^30| above X's delayed watermark of its time,
+and t is not late, so t - w ≥ -|2^30|. Within this range the test of the lead
+rule holds a beat exactly when its true lead exceeds |2^30|. A bit-31 test
+would pass a lead of exactly |2^31|, which two steps of |2^30| can build
+against the head of a queue whose slice is stalled.
 
 The hold cannot deadlock. Holds of type c clear by themselves, because a Y
 head that X leads by more than |2^30| is older than X's watermark and pops as
@@ -335,7 +362,7 @@ wY > wX at once, which is impossible.
 Stream rules
 ------------
 
-The ordering above rests on three rules that the sources of R and S must keep.
+The ordering above rests on four rules that the sources of R and S must keep.
 
 * Each stream carries a beat at least every |2^30| timestamp units, so
   consecutive beats of one stream differ by at most |2^30|. A stream with no
@@ -346,6 +373,11 @@ The ordering above rests on three rules that the sources of R and S must keep.
 * A stream that ends closes with punctuation above the other stream's last
   timestamp, in steps of at most |2^30|. The steps may be sent back to back,
   because the lead rule paces them.
+* While the other stream runs on, the source of an ended stream keeps sending
+  punctuation, at least one for every |2^30| units that the other stream
+  advances. The lead rule holds the other stream's beats once they lead this
+  stream's watermark by more than |2^30|, so without that punctuation the other
+  port's ``tready`` falls and stays low.
 
 Outside these rules results are not defined. After a gap longer than |2^31|
 every beat of the stream reads as late, and only a core reset recovers.
@@ -364,6 +396,7 @@ Cycle Where          Work
 3     slice table    Issue from the input buffer, bucket state read and update, macro
                      address, enables and write data.
 4     slice read     The macros drive read data, captured in flops next to the macros.
+                     The lower end of the live interval is computed from the window.
 5     slice compare  Key compares and window checks on all ways, validity mask.
 6     slice emit     The first match goes to the slice output register and later ones
                      to the match buffer.
@@ -385,6 +418,13 @@ S ways. All macros of a slice get the same address, the probe's bucket. An R
 probe writes one way of the R table and reads all ways of the S table, and
 an S probe does the reverse, so no macro is read and written in one cycle.
 
+At three ways a slice holds six table macros in three pairs, and the engine
+24 table macros, which with the 16 queue macros makes 40. The window capacity
+is the table size, 256 × ``WAYS`` entries per stream in a slice (768 at three
+ways) and 3,072 per stream in the engine. The engine figure is reached only
+when the keys spread evenly over slices and buckets, and a bucket keeps the
+last ``WAYS`` tuples of each stream whatever their age.
+
 Flops hold each bucket's state, a ring pointer ``ptr`` and a ``full`` bit per
 table. A probe of stream X at bucket b does the following in the table stage:
 
@@ -405,9 +445,12 @@ Window
 An entry is live for a probe when it is valid and
 ``(probe_ts - entry_ts) mod 2^32 <= window``, compared unsigned. For example,
 with the window at ``32'h1000`` an R entry at 100 matches S probes at 100 up
-to 100 + ``32'h1000`` but not at 100 + ``32'h1001``. Each probe uses the
-window value held in its slice when it passes the compare stage. A new window
-applies from some probe after it reaches the core. The exact probe is free,
+to 100 + ``32'h1000`` but not at 100 + ``32'h1001``. The slice registers
+``cfg_window`` at its input and applies it in the read stage, where it
+computes the lower end of the live interval one stage ahead of the compare.
+Each probe therefore uses the value that ``cfg_window`` had in the cycle in
+which the probe was issued into the table stage. A new window applies from
+some probe after it reaches the core. The exact probe is free,
 and the bound is given in *Callicarpa-HJE interface*, section Where requests
 meet.
 
@@ -464,18 +507,31 @@ A probe can match up to ``WAYS`` entries, but a slice sends at most one record
 per cycle. The match buffer holds the records that wait. A probe is issued
 into the table stage only when the buffer's free entries (depth less occupancy
 less reservations) are at least ``WAYS``. The issue reserves ``WAYS`` entries,
-the unused ones are released after the compare, and the used ones when their
-records are written. The buffer cannot overflow under any traffic, including
-a stalled result port.
+which the probe holds through the read, compare and emit stages. At emit its
+records take their entries (the first may go straight to the output register)
+and the rest of the reservation is released. The room flag that allows an
+issue is a flop computed one cycle ahead, and it counts every match of the
+emitting probe as buffered, even one that goes straight out. It can therefore
+hold an issue back by one record, but the buffer cannot overflow under any
+traffic, including a stalled result port.
 
 One record a cycle can follow one probe a cycle only if matches come in
 bounded bursts. We state a burst bound B = ``BURST_BOUND`` = 8, so that any
 n consecutive probes of one slice yield at most n + B matches. The buffer is
 sized for B waiting records plus the reservations. When a probe is issued, up
 to three earlier probes hold reservations (in the read, compare and emit
-stages), so::
+stages), so the buffer needs at least B + ``WAYS`` × (3 + 1) entries, 20 at
+three ways.
 
-    MATCH_BUFFER_DEPTH = B + WAYS * (3 + 1) = 8 + 4 * 4 = 24
+The buffer is built as ``WAYS`` banks of equal rows, and record n of the
+buffer's sequence goes to bank n mod ``WAYS``. The records of one probe then
+always land in different banks, and each bank needs only a ``WAYS``-to-1
+multiplexer at its input. The depth is rounded up to whole rows::
+
+    MATCH_ROWS         = 4 + ceil(B / WAYS) = 4 + ceil(8 / 3) = 7
+    MATCH_BUFFER_DEPTH = MATCH_ROWS * WAYS  = 7 * 3           = 21
+
+At four ways the same rule gives 6 rows and 24 entries.
 
 Record credits
 --------------
@@ -672,6 +728,10 @@ it did not see ``req`` rise after its release. The APB side meanwhile sees
 ``need`` rise and sends a marked transfer with both seed halves as they are
 then, which the core takes.
 
+While both resets keep their minimum lengths the fresh flag alone would be
+enough, so the mark is redundant then. We keep it to guard against a reset
+shorter than its minimum.
+
 Counters and snapshot
 =====================
 
@@ -776,18 +836,27 @@ macro beside an R0 macro so that their pin edges face a shared channel. The
 ``fakeram_256x128`` has all its signal pins on one edge, read data in the
 southern half and write data, address and enables in the northern half. The
 macro row sits along the north of the slice, so the read-data pins face the
-compare logic and the slice pins below. The pair channels hold the way-data
-capture flops and the write-data drivers. Their rows are too short for the
-stock tap insertion, so the floorplan script places their taps itself. All
-slice pins are on the south edge. The slice utilization is 52%, defined as
-standard-cell area (taps and clock tree included, fill and decap excluded)
-over the slice core less its macros.
+compare logic and the slice pins below. At three ways the slice has three
+pairs, R way k in MY beside S way k in R0, so the key compare of way k sees
+both of its inputs in one channel. The pair channels hold the way-data capture
+flops, the write-data drivers and the hold buffers at the table inputs, and
+the rows below the macro row take the rest of the logic. All slice pins are on
+the south edge, probes to the west, records to the east and the rest between.
+
+The slice utilization is 52%, defined as standard-cell area (taps and clock
+tree included, fill and decap excluded) over the slice core less its macros.
+Sign-off's ``utilisation_pct`` counts the macros as well and reads higher on
+the same slice. Both readings are given in Slice size.
 
 Engine
 ------
 
-The four slices sit in two columns and two rows, all in R0, with channels of
-at most 12 um between them. The south slices meet the band directly. The north
+The four slices sit in two columns and two rows, all in R0, with ``u_slice0``
+and ``u_slice1`` in the south row and the even-numbered slices in the west
+column. The channels between them are 2.16 um between the columns and
+10.80 um between the rows, within the 12 um limit. No slice pin faces the
+column channel, and a wider one would draw the merge and the north slices'
+buses off M7 into it. The south slices meet the band directly. The north
 slices' buses run on M7 over the south slices and drop to their pins in the
 channel between the rows, which also holds their repeaters. Ingest pins are on
 the west edge beside the band, results on the east edge beside the band, and
@@ -797,11 +866,12 @@ of the east column, each column's picks under it, and the merge at the east
 end.
 
 One third of the M7 tracks over the whole engine is blocked for chip routes
-crossing the block, as routing blockages in a regular pattern (32 tracks of
-every 96, that is 2.048 um in every 6.144 um). A strip of rows along the north
-edge and M7 tracks up the east column are kept free for the ECO, which moves
-the result port to the north edge. The outline is a rectangle with width over
-height between 1.0 and 1.3.
+crossing the block, as routing blockages in a regular pattern (16 tracks of
+every 48, that is 1.024 um in every 3.072 um). The blockages cover 33.4% of the
+engine's width. A strip of rows 5.4 um high along the north edge and an M7
+column 48 um wide up the east side are kept free for the ECO, which moves the
+result port to the north edge. The outline is a rectangle with width over
+height between 1.0 and 1.3, and 1.168 as built.
 
 ECO revision
 ------------
@@ -837,64 +907,142 @@ The static drop limit is 3% per rail for the engine. Because the drops of the
 two levels add, it is split into 2% inside a slice, measured from the slice's
 M6 pins, and 1% in the top. At the typical corner's 0.70 V that is 14 mV and
 7 mV. The analysis counts 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for
-each ``fakeregfile_64x64``, so a slice's macros draw 24 mW (34 mA) and the
-top's 16 mW (23 mA). The logic's share comes from the workload run's activity.
+each ``fakeregfile_64x64``, so a slice's six table macros draw 18 mW (26 mA)
+and the top's sixteen queue macros 16 mW (23 mA). The logic's share comes from
+the workload run's activity.
 
 Sizes and margins
 =================
 
-Figures in this section are estimates from the plan until the trial placement
-measures them. Figures that rest on the macros' typical-only timing views are
+The measured figures in this section come from the trial placement at three
+ways. Both levels were synthesized with ``WAYS`` = 3 and taken through
+floorplan, scan, power grid, placement, repair and a trial clock tree with
+hold repair. Nothing is routed yet, so wire figures are estimates from
+placement. Figures that rest on the macros' typical-only timing views are
 estimates at all corners.
+
+Size
+----
+
+The engine should come to about 111,000 placed cells, and ``WAYS`` may be set
+anywhere from 3 to 6. We counted placed cells (taps and repair buffers
+included) in a trial placement at four ways and again at three:
+
+====== ========================= ================
+WAYS   Placed cells, engine      Macros, engine
+====== ========================= ================
+4      about 161,600             48
+3      about 153,600             40
+====== ========================= ================
+
+Both miss the target, and three ways comes nearest within the allowed range,
+so ``WAYS`` is 3. At three ways a slice places at 24,968 cells after repair
+and the top at 53,724. The trial clock trees and hold repair then bring them
+to 30,391 and 60,057, in the slice mostly with hold buffers at the table
+inputs. The top is
+far above the plan's 15,000 cells, mainly because the merge FIFOs hold 4,608
+flops (four slices, six records each, 192 bits) and the dispatch and record
+buses to the north slices need long buffer chains.
 
 Slice size
 ----------
 
-The slice width follows from its macro row. With a pair channel c and an edge
-margin e on each side::
+The slice width follows from its macro row. A pair takes two 16.72 um macros
+and a channel c between them, rounded up to whole 0.054 um sites, which gives
+the pair pitch p. With a gap g between pairs and a core margin e::
 
-    W_slice = 2 * WAYS * 16.72 + WAYS * c + 2 * e
+    p        = 2 * 16.72 + c                  (rounded up to whole sites)
+    W_core   = WAYS * p + (WAYS - 1) * g
+    W_slice  = W_core + 2 * e
 
-At four ways, with c = 8 um and e = 5 um, the slice is 175.8 um wide. At six
-ways it widens to about 260 um, and the outline must be rechecked.
+The floorplan script chooses c. At the least channel of 11.88 um three pairs
+make a core only 136 um wide, and so tall that the engine comes out narrower
+than high. The script therefore widens c in steps of 0.432 um until its
+estimate of the engine reaches a width over height of 1.15, the middle of the
+allowed range. In the trial placement at three ways this gave c = 22.25 um
+with g = 0 and e = 2.16 um, so p = 55.73 um, W_core = 167.18 um and
+W_slice = 171.50 um. The script now also keeps the pairs 2.16 um apart (twice
+the macro halo), because the tables' M4 edge shapes break the spacing rule
+where they abut, and the same search then settles on a slightly narrower c.
 
-The slice core area follows from the 52% utilization once the standard-cell
-area A_cells is known::
+The core height is the macro row plus the rows below it, which are sized for
+the 52% utilization. The script takes the synthesized cell area with the scan
+flops, adds 15% for what taps, buffering, repair, the clock tree and hold
+padding add later, and rounds the rows up to 2.16 um, so that the macro pins
+sit on M4 tracks::
 
-    A_macros = 2 * WAYS * 16.72 * 84.0 = 11,236 um2      (four ways)
+    A_macros = 2 * WAYS * 16.72 * 84.0          = 8,427 um2 at three ways
     A_core   = A_macros + A_cells / 0.52
-    H_slice  = A_core / W_slice
+    H_rows   = A_core / W_core - 84.0           (rounded up to 2.16 um)
+    H_core   = H_rows + 84.24
+    H_slice  = H_core + 2 * e
 
-The plan expects sign-off's utilization figure, which counts macros as well,
-to read about 80% on this slice. That gives A_cells of about 0.37 × A_macros,
-or 4,170 um2 (0.17 um2 per cell at 24,000 cells). A_core is then about
-19,260 um2 and H_slice about 110 um, of which 84 um is the macro row. The
-README reports both utilization figures from the placed slice.
+In the trial placement H_rows = 21.6 um, so the core is 167.18 × 105.84 um
+and the slice 171.50 × 110.16 um. The utilization came out as follows:
 
-The 377 pins of a slice fit along its south edge with room to spare (at
-two M5 tracks each they need 36 um of the 176 um edge).
+==================================== ====== ================= =================
+Stage                                Cells  Specification's   Sign-off's
+                                            figure            ``utilisation_pct``
+==================================== ====== ================= =================
+Placement                            25,122 47.0%             72.2%
+Repair                               24,968 47.1%             72.3%
+Trial clock tree and hold repair     30,391 51.6%             74.7%
+==================================== ====== ================= =================
+
+The specification's figure is within 0.4 points of the 52% target at the
+trial tree, and sign-off's reading of the same slice is 74.7%.
+
+The 377 pins of a slice fit along its south edge with room to spare. At two
+M5 tracks (0.048 um pitch) each they need 36 um of the 171.50 um edge.
 
 Engine size
 -----------
 
-With slice channels g = 12 um, an edge margin m = 5 um, a band of height
-H_band and a north strip H_north::
+With a column channel g_c, a row channel g_r, a core margin m, a band of
+height H_band and a north strip H_north::
 
-    W_engine = 2 * W_slice + g + 2 * m               = 373.5 um
-    H_engine = H_band + 2 * H_slice + g + H_north
+    W_engine = 2 * W_slice + g_c + 2 * m
+    H_engine = H_band + 2 * H_slice + g_r + H_north + 2 * m
 
-The aspect limit of 1.3 needs H_engine ≥ 287 um, so the band must be at least
-46 um high with a 10 um north strip. The queue macros need 28 um and the top's
-15,000 cells about 13 um of rows at 52%. We take H_band = 65 um, which gives
-H_engine = 306 um and an aspect of 1.22. The 16 queue macros are 8.36 um wide
-each, so the eight under each column take 67 um of its 176 um.
+============ ============ =============================================
+Term         Value (um)   Origin
+============ ============ =============================================
+W_slice      171.50       Slice size
+H_slice      110.16       Slice size
+g_c          2.16         no slice pin faces the column channel
+g_r          10.80        the north slices' pins and repeaters
+H_north      5.40         rows kept free for the ECO's buffers
+m            2.16
+H_band       58.32        the top's cells at 45% of the band's rows
+============ ============ =============================================
 
-M7 has a 0.064 um pitch, so the engine has about 5,840 M7 tracks, of which a
-third is blocked. Each north slice has 377 signals, which cross the south slice
-below it on M7. Over one slice width 1,830 tracks remain free, so these buses
-take about 21% of them before power straps. After the ECO the result port's
-434 signals run up the east column to the north edge. At two thirds of the
-tracks free that needs at least 42 um of M7 width, and we keep 50 um.
+This gives an engine of 349.49 × 299.16 um, 1.168 wide to high.
+
+The band is sized for the top's cells at 45% of its rows, looser than the
+slice because it carries the ingest buses, the records of all four slices and
+the result bus along its length, beside the 16 queue macros::
+
+    H_band = (A_top / 0.45 + 16 * 8.36 * 28.0) / (2 * W_slice + g_c)
+
+rounded up to 2.16 um. The aspect limit of 1.3 alone would need only
+28.08 um, so the band is set by the top's cells. Each column's eight queue
+macros stand in four facing pairs at the bottom of the band, 84.24 um of the
+column's 171.50 um.
+
+M7 has a 0.064 um pitch, so the engine has 5,460 M7 tracks, of which 16 in
+every 48 are blocked. The M7 supply straps are pairs of 0.544 um straps in
+the free part of the pattern, one pair every 12.288 um. Each north slice has
+377 signals, which cross the south slice below it on M7. Over one slice width
+about 1,790 tracks are free of the blockages, so these buses take 21% of
+them, or about 26% once the straps are counted.
+
+After the ECO the result port's 434 signals run up the east side to the north
+edge. At two thirds of the tracks free they need at least 41.7 um of M7 width,
+and the floorplan keeps a column 48 um wide, which has 500 tracks free of the
+blockages. Note that the supply straps may cross the column, and three or four
+strap pairs of about 24 tracks each leave only about 405 to 430 of them, fewer
+than the 434 signals. The column width must be rechecked before the ECO is
+routed.
 
 Timing budgets
 --------------
@@ -917,6 +1065,9 @@ Read stage (slice)              568 ps from macro output to the capture flops
 Head pick (top)                 808 ps for the compares against the other head
                                 and the watermark and the pop. The loop cannot be
                                 pipelined.
+Slice ports                     516 ps inside the slice from an input pin to its
+                                first flop or from the clock edge to an output pin
+                                (35% of the period outside, see below)
 Ingest inputs                   475 ps to the first flop (40% input delay), 392 ps
                                 after the ECO (50%)
 Result outputs                  433 ps from the clock edge to the pin (45% output
@@ -925,3 +1076,14 @@ APB ports                       5 ns (50% of ``pclk``)
 Crossings between the clocks    833 ps of delay on each synchronized and qualified
                                 path
 =============================== ===================================================
+
+Every slice port has a flop on both sides of the boundary, so the share of
+the period left outside the slice must cover the top's flop and the wire to
+the slice pin. A
+north slice's buses run up to about 400 um on M7 across the south slice, with
+four repeater stages. At SS the top flop's clock-to-output is about 65 ps and
+each 100 um stage with its wire about 45 ps, so the top spends about
+65 + 4 × 45 = 245 ps, or 257 ps with the 5% derate. We therefore leave 35% of
+the period (292 ps) outside the slice for its inputs. An output sees the same
+wire and the top flop's setup of about 21 ps, about 210 ps derated, and gets
+the same 35%, which keeps about 80 ps for skew between the two clock trees.

@@ -1,0 +1,209 @@
+================================
+Callicarpa-HJE integration notes
+================================
+
+.. |2^30| replace:: 2\ :sup:`30`
+
+The engine ``hje`` is a hard block of 349.49 × 299.16 um in ASAP7. It joins
+two tuple streams on a 64-bit key within a time window and runs on a 1.2 GHz
+core clock (``clk``) and a 100 MHz APB clock (``pclk``), which are
+asynchronous to each other. Inside are four hardened slices (``hje_slice``)
+above a band of top logic, with 40 macros in all: 24 ``fakeram_256x128`` in
+the slices and 16 ``fakeregfile_64x64`` in the band. Its function, ports and
+registers are given in *Callicarpa-HJE specification* and *Callicarpa-HJE
+interface*.
+
+The sizes below come from the trial placement at three ways, which took both
+levels through placement, repair and a trial clock tree. The block has not
+been routed yet. The routed layout, the GDS, the other views and the pin order
+are produced by ``make signoff`` and do not exist yet.
+
+Views
+=====
+
+Each level is handed over with the views below. The ``hje`` views come in
+both revisions (base and ECO). The ECO leaves the slices as placed, so their
+views serve both. The chip needs only the ``hje`` views, and the slice views
+are listed for flat analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - View
+     - ``hje``
+     - ``hje_slice``
+   * - GDS
+     - Whole engine, slices merged in
+     - Slice alone
+   * - LEF
+     - Outline, pins and obstructions on M1 to M7
+     - Outline, pins and obstructions on M1 to M6
+   * - Liberty
+     - SS, FF and TT
+     - SS, FF and TT
+   * - Netlist
+     - Verilog, slices as instances
+     - Verilog
+   * - SPEF
+     - Parasitics of the top level
+     - Parasitics of the slice
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The kit has no layout for its fake memories, so the 40 macro cells are left
+empty in the GDS. They also come with typical-only timing views, so their
+timing at SS and FF is an estimate, derated by 10% in the constraints, and so
+is every figure that rests on it.
+
+Outline and pins
+================
+
+The outline is a rectangle 1.168 wide to high. Every pin is on one of three
+edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 10 34
+
+   * - Edge
+     - Ports
+     - Pins
+     - Where
+   * - west
+     - ``s_axis_r_*``, ``s_axis_s_*``
+     - 262
+     - Beside the band, 2.16 to 60.48 um from the south edge, on M4 and M6
+   * - east
+     - ``m_axis_res_*``
+     - 434
+     - Beside the band, as the west pins
+   * - south
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - 129
+     - On M5, clear of the spans under the queue macros
+
+The pin placer orders the pins within each edge to suit the logic behind
+them, so the order is read from the final layout and handed over as the pin
+order for the neighbours. In the ECO revision the 434 result pins move to the
+north edge above the east slice column, and every other pin stays where it
+is. The registers behind the result port sit at the east end of the band and
+serve both revisions.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Port
+     - Value
+     - Notes
+   * - ``clk``
+     - 833 ps
+     - Core clock. 10 ns in ``shift``.
+   * - ``pclk``
+     - 10 ns
+     - APB clock, asynchronous to ``clk``. It must run whenever the core
+       leaves reset, because the ingest ports stay closed until the
+       configuration has crossed from the APB side.
+   * - ``rst_n``
+     - low ≥ 50 ns
+     - Core reset, active low. At least 60 ``clk`` periods and 5 ``pclk``
+       periods.
+   * - ``presetn``
+     - low ≥ 40 ns
+     - APB reset, active low. At least 4 ``pclk`` periods.
+
+Both resets may be asserted at any time, alone or together, and released in
+any order. Each is synchronized inside the block, so the chip needs no reset
+synchronizer of its own. The constraints bound each reset pin to one period
+of its clock from the pin to its synchronizer. With ``test_mode`` = 1 the
+synchronizers are bypassed and the reset pins act directly.
+
+Port budgets count from the mean clock arrival at the block's registers. The
+chip gets the share of the period below outside the block.
+
+============================================ ======= =================== ===============
+Ports                                        Clock   Base                ECO
+============================================ ======= =================== ===============
+``s_axis_r_*``, ``s_axis_s_*``               clk     40% (333 ps)        50% (417 ps)
+``m_axis_res_*``                             clk     45% (375 ps)        55% (458 ps)
+``apb_*``                                    pclk    50% (5 ns)          50%
+``scan_en``, ``test_mode``, chains 1 to 20   clk     50% (417 ps)        50%
+``scan_in[0]``, ``scan_out[0]``              pclk    50% (5 ns)          50%
+============================================ ======= =================== ===============
+
+Power
+=====
+
+The supply pins (``VDD``, ``VSS``) are on M7. They are straps 0.544 um wide
+in pairs, one pair every 12.288 um across the whole engine, placed in the part
+of the M7 pattern that the reservation leaves free.
+
+Static IR drop is held within 3% per rail inside the block, measured from its
+M7 pins. The drops of the two levels add, so the 3% is split into 2% inside a
+slice and 1% in the top (14 mV and 7 mV at 0.70 V). Whatever the chip's own
+grid drops before the M7 pins comes on top of that. The analysis counts
+3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeregfile_64x64``,
+88 mW of macros in all, plus the logic at the activity of the sustained
+workload.
+
+Routing over the block
+======================
+
+The block routes on M1 to M7 and leaves M8 and above to the chip. One third
+of the M7 tracks is reserved for the chip's own routes across the block. They
+are stripes 1.024 um wide (16 tracks) every 3.072 um (48 tracks), starting at
+the west edge and running the full height, 33.4% of the width. M7 is vertical
+in ASAP7, so these routes cross the block from north to south. The block puts
+no wire of its own in those stripes.
+
+In the base revision an M7 column 48 um wide up the east side, from the top
+of the band to the north edge, is also empty of signals. It is kept for the
+ECO's result routes, so the chip should not plan to use it.
+
+Scan
+====
+
+The block has full scan on 21 chains, with ``scan_in[20:0]`` and
+``scan_out[20:0]`` on the south edge. In ``shift`` both ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 10 ns. In functional operation both
+must be 0.
+
+============ ========== ===================================================
+Chains       Clock      Contents
+============ ========== ===================================================
+0            ``pclk``   APB registers and the APB half of the crossings
+1 to 4       ``clk``    Top logic in the band
+5 + 4s + k   ``clk``    Slice s, chain k (k = 0 to 3)
+============ ========== ===================================================
+
+The chains are stitched by placement, so their order and the top's chain
+lengths are fixed only in the final layout. In the trial placement each slice
+chain held 1,952 or 1,953 flops. The reset and crossing synchronizers are not
+on any chain. The port-level chain map is in *Callicarpa-HJE interface*,
+section Scan and test ports.
+
+Stream sources
+==============
+
+The sources of R and S must keep the stream rules of the specification
+(section Stream rules), or the results are not defined and a port can stop
+accepting beats. In short:
+
+* each stream sends a beat at least every |2^30| timestamp units, using
+  punctuation (``tuser[0]`` = 1) when it has no tuple,
+* the first beats of the two streams lie within |2^30| of each other,
+* a stream that ends closes with punctuation above the other stream's last
+  timestamp, in steps of at most |2^30|,
+* while the other stream runs on, an ended stream keeps sending punctuation,
+  at least one for every |2^30| units that the other advances.
+
+After each ``rst_n`` the ingest ports open only once the configuration has
+arrived, which takes no more than 12 ``pclk`` periods after the release while
+``presetn`` is high. A seed change is two APB writes followed by an ``rst_n``
+pulse.

@@ -522,26 +522,38 @@ module hje
   );
 
   // Pick and dispatch checks
-  // The checks are off while the core reset is asserted, and also in the first cycles after
-  // power-up, before the reset pipeline holds a known value.
+  // The checks start once the core reset has been held for four cycles, because a random
+  // start state can break any invariant before the first reset, and a random start can
+  // also pulse the reset pipeline for a cycle or two. Only the checks read these flags, so
+  // synthesis drops them.
+  logic [3:0] reset_history = '0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], core_reset_logic === 1'b1};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < SLICES; k++) begin : gen_check
-    one_pop_per_cycle: assert property (@(posedge clk) disable iff (core_reset_logic !== 1'b0)
+    one_pop_per_cycle: assert property (@(posedge clk) disable iff (!checks_armed || core_reset_logic !== 1'b0)
       !(r_pop[k] && s_pop[k]));
 
-    pop_with_credit: assert property (@(posedge clk) disable iff (core_reset_logic !== 1'b0)
+    pop_with_credit: assert property (@(posedge clk) disable iff (!checks_armed || core_reset_logic !== 1'b0)
       r_pop[k] || s_pop[k] |-> credit_available[k]);
 
     // The slice input register loads at the end of the cycle in which probe_valid is high.
-    pop_to_slice_port: assert property (@(posedge clk) disable iff (core_reset_logic !== 1'b0)
+    pop_to_slice_port: assert property (@(posedge clk) disable iff (!checks_armed || core_reset_logic !== 1'b0)
       $past(r_pop[k] || s_pop[k], 2) |-> probe_valid[k]);
 
-    probe_from_pop: assert property (@(posedge clk) disable iff (core_reset_logic !== 1'b0)
+    probe_from_pop: assert property (@(posedge clk) disable iff (!checks_armed || core_reset_logic !== 1'b0)
       probe_valid[k] |-> $past(r_pop[k] || s_pop[k], 2));
 
     // Back-to-back probes of a slice never step back in (timestamp, stream) order. Two
     // probes of one slice can lie any distance apart in time when the slice gets no tuple
     // in between, so only a step back of at most 2^30 is taken as a fault.
-    probe_order: assert property (@(posedge clk) disable iff (core_reset_logic !== 1'b0)
+    probe_order: assert property (@(posedge clk) disable iff (!checks_armed || core_reset_logic !== 1'b0)
       probe_valid[k] && $past(probe_valid[k]) |->
         !(ts_older(tuple_ts(probe_tuple[k]), tuple_ts($past(probe_tuple[k]))) &&
           !ts_leads(tuple_ts($past(probe_tuple[k])), tuple_ts(probe_tuple[k]))) &&

@@ -164,13 +164,26 @@ module hje_queue
   end
 
   // Queue checks
-  no_overflow: assert property (@(posedge clk) disable iff (reset_logic !== 1'b0)
+  // They start once the reset has been held for four cycles, since a random start
+  // state breaks them before the first reset and can pulse the reset for a cycle or two.
+  // Only the checks read these flags, so synthesis drops them.
+  logic [3:0] reset_history = '0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset_logic === 1'b1};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || reset_logic !== 1'b0)
     write_valid |-> stored_next <= COUNT_BITS'(QUEUE_DEPTH));
 
-  pop_from_head: assert property (@(posedge clk) disable iff (reset_logic !== 1'b0)
+  pop_from_head: assert property (@(posedge clk) disable iff (!checks_armed || reset_logic !== 1'b0)
     pop |-> head_valid);
 
-  latency_to_head: assert property (@(posedge clk) disable iff (reset_logic !== 1'b0)
+  latency_to_head: assert property (@(posedge clk) disable iff (!checks_armed || reset_logic !== 1'b0)
     $past(write_valid && !stored_any && !head_valid && !spare_valid && !read_valid, QUEUE_LATENCY)
       |-> head_valid);
 

@@ -644,6 +644,19 @@ module hje_slice
   // Chains are stitched after placement
   assign scan_out = '0;
 
+  // Checks start once the reset has been held for four cycles, since a random start
+  // state breaks them before the first reset and can pulse the reset for a cycle or two.
+  // Only the checks read these flags, so synthesis drops them.
+  logic [3:0] reset_history = '0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Probe latency
   // A probe that finds the input buffer empty and room in the match buffer issues in the
   // cycle after the input register loads. Three cycles after issue the probe emits, and
@@ -651,12 +664,12 @@ module hje_slice
   // cycle: 4 cycles from issue, 7 from the pop. The checks stay off while the reset
   // register is unknown, as it is until the top's reset arrives.
   property issue_from_input_register;
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || reset !== 1'b0)
     $past(probe_valid) && !$past(reset) && !buffer_nonempty && match_room |-> issue && (head.bucket == $past(probe_bucket)) && (head.tuple == $past(probe_tuple));
   endproperty
 
   property first_record_after_issue;
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || reset !== 1'b0)
     $past(issue, 3) && emit_valid && match_any && !match_nonempty && credit_available |=> match_valid && (match_record[KEY_BITS-1:0] == $past(tuple_key(head.tuple), 4));
   endproperty
 
@@ -677,6 +690,6 @@ module hje_slice
   assign match_claimed = (MATCH_COUNT_BITS + 2)'(match_count) + (MATCH_COUNT_BITS + 2)'(WAYS) * ((MATCH_COUNT_BITS + 2)'(read_valid) + (MATCH_COUNT_BITS + 2)'(compare_valid) + (MATCH_COUNT_BITS + 2)'(emit_valid));
   assign match_bounds = (match_claimed <= (MATCH_COUNT_BITS + 2)'(MATCH_DEPTH)) && (!match_room || (match_claimed <= (MATCH_COUNT_BITS + 2)'(MATCH_DEPTH - WAYS))) && (emit_valid || (emit_match == '0));
 
-  assert property (@(posedge clk) match_bounds |=> match_bounds);
+  assert property (@(posedge clk) disable iff (!checks_armed) match_bounds |=> match_bounds);
 
 endmodule

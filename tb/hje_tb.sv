@@ -922,19 +922,27 @@ module hje_tb;
     logic [63:0] key_other;
     test_vectors("gap");
 
-    // Records of twelve four-match probes fill slice 0 while the result port is stalled,
-    // so that the R tuple behind them waits at its queue head. S then climbs 2^31 past it
-    // through punctuation, and its next tuple to slice 0 must wait until the head has gone.
+    // Records of twenty-four probes of WAYS matches fill slice 0, its credits and its input
+    // buffer while the result port is stalled, so that the R tuple behind them waits at its
+    // queue head. S then climbs 2^31 past it through punctuation, and its next tuple to
+    // slice 0 must wait until the head has gone.
     key_fan = random.next64();
     while (slice_of(key_fan, core_seed) != 0) key_fan = random.next64();
     key_head = random.next64();
     while (slice_of(key_head, core_seed) != 0) key_head = random.next64();
     key_other = random.next64();
     while (slice_of(key_other, core_seed) != 1) key_other = random.next64();
+
+    // With a window of 2^31 the pair of key_head joins only in the wrong order: the S
+    // probe sees the R entry 2^31 + 5 behind it (outside), but an R probe that came second
+    // would see the S entry at 2^31 - 5 (inside). So a missing hold shows as a record.
+    apb_write(ADDR_WINDOW, 32'h8000_0000);
+    wait_config("window for the head hold");
+    core_window = 32'h8000_0000;
     base = base_above();
     ready_mode = READY_RANDOM;
     ready_percent = 0;
-    plan_fan(0, WAYS, 12, 0, key_fan);
+    plan_fan(0, WAYS, 24, 0, key_fan);
     base = plan_send(base, 0);
     head_ts = base + 100;
     void'(feed_push(0, 0, head_ts, key_head));

@@ -2,10 +2,11 @@
 # Each stage reads the database of the one before and writes its own folder under
 # $(BUILD)/LEVEL, so make restarts from the stage whose inputs changed.
 
-.PHONY: floorplan-slice place-slice repair-slice clock-slice abstract-slice \
-  floorplan-top place-top repair-top clock-top check-floorplan pictures
+.PHONY: floorplan-slice place-slice repair-slice clock-slice groute-slice route-slice eco-slice final-slice \
+  abstract-slice floorplan-top place-top repair-top clock-top groute-top route-top eco-top final-top \
+  check-floorplan pictures
 
-FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan_chains.tcl
+FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan_chains.tcl flow/lib/clock_tree.tcl
 
 # $(call run_stage,LEVEL,STAGE,NETLIST,SDC) runs flow/LEVEL/STAGE.tcl, or flow/lib/STAGE.tcl
 define run_stage
@@ -14,6 +15,17 @@ FLOW_DESIGN=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW
   $(PNR_RUN) -log $(BUILD)/$(1)/$(2)/stage.log flow/lib/stage.tcl > /dev/null \
   || { tail -20 $(BUILD)/$(1)/$(2)/stage.log; exit 1; }
 @cat $(BUILD)/$(1)/$(2)/summary.txt
+endef
+
+# $(call stream_gds,DEF,GDS,MACRO_LEFS,BLOCK_GDS) merges the routed DEF with the cells' layouts.
+# The kit's fake memories have no layout and stay empty cells.
+define stream_gds
+klayout -zz -r flow/lib/stream_gds.py -rd design_def=$(1) -rd gds=$(2) \
+  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lefs='$(KIT_LEFS) $(3)' \
+  -rd layouts='$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)' -rd blocks='$(4)' \
+  -rd empty='fake.*' > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+@tail -3 $(2).log
 endef
 
 # Slice
@@ -40,7 +52,23 @@ $(SLICE_FLOW)/repair/hje_slice.odb: $(SLICE_FLOW)/place/hje_slice.odb flow/lib/r
 $(SLICE_FLOW)/clock/hje_slice.odb: $(SLICE_FLOW)/repair/hje_slice.odb flow/hje_slice/clock.tcl $(SLICE_SETUP)
 	$(call run_stage,hje_slice,clock,$(SLICE_NETLIST),$(SLICE_SDC))
 
+$(SLICE_FLOW)/groute/hje_slice.odb: $(SLICE_FLOW)/clock/hje_slice.odb flow/lib/groute.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,groute,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/route/hje_slice.odb: $(SLICE_FLOW)/groute/hje_slice.odb flow/lib/route.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,route,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/eco/hje_slice.odb: $(SLICE_FLOW)/route/hje_slice.odb flow/lib/eco.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,eco,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/final/hje_slice.odb: $(SLICE_FLOW)/eco/hje_slice.odb flow/lib/final.tcl $(SLICE_SETUP)
+	$(call run_stage,hje_slice,final,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_FLOW)/final/hje_slice.gds: $(SLICE_FLOW)/final/hje_slice.def flow/lib/stream_gds.py
+	$(call stream_gds,$<,$@,$(PLATFORM_DIR)/lef/fakeram_256x128.lef,)
+
 $(SLICE_FLOW)/place/hje_slice.def $(SLICE_FLOW)/place/hje_slice.v: $(SLICE_FLOW)/place/hje_slice.odb
+$(SLICE_FLOW)/final/hje_slice.def $(SLICE_FLOW)/final/hje_slice.v: $(SLICE_FLOW)/final/hje_slice.odb
 
 # The slice's abstract for the top: a LEF, and one timing model for each corner, each
 # written in a session of its own from an SDC without the port drivers.
@@ -53,7 +81,7 @@ $(SLICE_MODEL_SDC): $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(SLICE_VIEWS) &: $(SLICE_FLOW)/clock/hje_slice.odb $(SLICE_MODEL_SDC) flow/lib/abstract.tcl $(SLICE_SETUP)
+$(SLICE_VIEWS) &: $(SLICE_FLOW)/final/hje_slice.odb $(SLICE_MODEL_SDC) flow/lib/abstract.tcl $(SLICE_SETUP)
 	for corner in ss ff tt; do \
 	  FLOW_CORNER=$$corner FLOW_DESIGN=hje_slice FLOW_STAGE=abstract FLOW_BUILD=$(SLICE_FLOW) \
 	    FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_MODEL_SDC) \
@@ -65,6 +93,10 @@ floorplan-slice: $(SLICE_FLOW)/floorplan/hje_slice.odb
 place-slice: $(SLICE_FLOW)/place/hje_slice.odb
 repair-slice: $(SLICE_FLOW)/repair/hje_slice.odb
 clock-slice: $(SLICE_FLOW)/clock/hje_slice.odb
+groute-slice: $(SLICE_FLOW)/groute/hje_slice.odb
+route-slice: $(SLICE_FLOW)/route/hje_slice.odb
+eco-slice: $(SLICE_FLOW)/eco/hje_slice.odb
+final-slice: $(SLICE_FLOW)/final/hje_slice.odb $(SLICE_FLOW)/final/hje_slice.gds
 abstract-slice: $(SLICE_VIEWS)
 
 # Top
@@ -91,10 +123,31 @@ $(TOP_FLOW)/repair/hje.odb: $(TOP_FLOW)/place/hje.odb flow/lib/repair.tcl $(TOP_
 $(TOP_FLOW)/clock/hje.odb: $(TOP_FLOW)/repair/hje.odb flow/hje/clock.tcl $(TOP_SETUP)
 	$(call run_stage,hje,clock,$(TOP_NETLIST),$(TOP_SDC))
 
+$(TOP_FLOW)/groute/hje.odb: $(TOP_FLOW)/clock/hje.odb flow/lib/groute.tcl $(TOP_SETUP)
+	$(call run_stage,hje,groute,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/route/hje.odb: $(TOP_FLOW)/groute/hje.odb flow/lib/route.tcl $(TOP_SETUP)
+	$(call run_stage,hje,route,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/eco/hje.odb: $(TOP_FLOW)/route/hje.odb flow/lib/eco.tcl $(TOP_SETUP)
+	$(call run_stage,hje,eco,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/final/hje.odb: $(TOP_FLOW)/eco/hje.odb flow/lib/final.tcl $(TOP_SETUP)
+	$(call run_stage,hje,final,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_FLOW)/final/hje.def $(TOP_FLOW)/final/hje.v: $(TOP_FLOW)/final/hje.odb
+
+$(TOP_FLOW)/final/hje.gds: $(TOP_FLOW)/final/hje.def $(SLICE_FLOW)/final/hje_slice.gds flow/lib/stream_gds.py
+	$(call stream_gds,$<,$@,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef,$(SLICE_FLOW)/final/hje_slice.gds)
+
 floorplan-top: $(TOP_FLOW)/floorplan/hje.odb
 place-top: $(TOP_FLOW)/place/hje.odb
 repair-top: $(TOP_FLOW)/repair/hje.odb
 clock-top: $(TOP_FLOW)/clock/hje.odb
+groute-top: $(TOP_FLOW)/groute/hje.odb
+route-top: $(TOP_FLOW)/route/hje.odb
+eco-top: $(TOP_FLOW)/eco/hje.odb
+final-top: $(TOP_FLOW)/final/hje.odb $(TOP_FLOW)/final/hje.gds
 
 # Floorplan and scan targets of both levels at one stage (CI checks the placed slice alone)
 CHECK_STAGE ?= clock

@@ -138,7 +138,9 @@ class Def:
     def read_nets(self, body):
         for statement in self.statements(body):
             name = unescape(statement.split()[1])
-            connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+            # Connections come before the first option; routed points follow in parentheses too.
+            head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
             self.nets[name] = connections
 
     def read_blockages(self, body):

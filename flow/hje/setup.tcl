@@ -20,15 +20,18 @@ set queue_channel 4.32
 set eco_strip_height 5.4
 set macro_halo 1.08
 
-# The band is sized so that the top's cells fill its rows to this share once taps, buffering
-# and repair are in. It is looser than the slice because the band carries the ingest buses,
-# the records of all four slices and the result bus across its length.
+# The band is sized so that the top's cells fill its rows to this share once taps, buffering,
+# repair, the tree and hold cells are in (35% over the scan netlist on the last trial). It
+# is looser than the slice because the band carries the ingest buses, the records of all
+# four slices and the result bus across its length.
 set band_utilization 0.45
-set expected_growth 0.12
+set expected_growth 0.35
 
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25
+set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
@@ -51,9 +54,16 @@ set place_density 0.60
 # Clock tree
 set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+# Each queue's four clock pins (25 fF each) share one buffer. Pins of the next queue lie
+# 21 um away, outside the span.
+set macro_clock_span 10
+set macro_clock_cell BUFx12f_ASAP7_75t_L
 
 # Hold, in ps
 set hold_margin 4
+set hold_drive_cell BUFx6f_ASAP7_75t_L
+set hold_pad_cell HB4xp67_ASAP7_75t_L
 
 # Scan: chain 0 on pclk, chains 1 to 4 on clk; chains 5 to 20 run through the slices.
 set scan_chains(pclk) {0}

@@ -6,10 +6,21 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
+# The table clock pins are taken off the clock net while the tree is built and then get a
+# buffer for each pair at the same depth as the register leaves. Left on, they get a macro
+# tree of their own that the builder clocks far ahead of the flops, and the table inputs
+# then need far more hold padding.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set table_clocks [detach_macro_clocks $table_master {clk}]
+
 # The tree is routed on M5 and up, where the wire costs a third of the stock estimate.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -max_skew $clock_max_skew
+puts "[attach_to_register_tree $table_clocks $macro_clock_span $macro_clock_cell] table clock buffers"
 set_propagated_clock [all_clocks]
+detailed_placement
+puts "[freeze_clock_tree $clock_net] tree cells fixed"
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
@@ -17,8 +28,10 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
-# Hold padding may use the kit's delay cells, which the list for repair otherwise bars.
+# Hold: shared padding ahead of each table input net, then per pin for the rest. Hold
+# padding may use the kit's delay cells, which the list for repair otherwise bars.
 unset_dont_use {HB*}
+puts "[pad_macro_inputs $table_master {clk} $hold_drive_cell $hold_pad_cell $hold_margin 8] shared hold cells at the tables"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -28,6 +41,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -corner ss -sort_by_slack -group_path_count 20 -fields {slew capacitance fanout} > $reports/setup_ss.rpt
 report_checks -path_delay min -corner ff -sort_by_slack -group_path_count 20 > $reports/hold_ff.rpt
 report_clock_skew > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
 
 save_stage clock
 report_stage clock 1

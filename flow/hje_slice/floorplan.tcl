@@ -18,21 +18,55 @@ set row_height 0.27
 
 # A pair is way k of the R table (MY) and way k of the S table (R0) around one channel, so
 # the key compare of way k sees both of its inputs there.
-set pair_offset [snap_up [expr {$macro_width + $macro_channel}] $site_width]
-set pair_pitch [snap_up [expr {$pair_offset + $macro_width}] $site_width]
-set core_width [expr {$ways * $pair_pitch}]
-
-# Rows below the tables take the rest of the cells. The table origin sits on a multiple of
-# 2.16 um, so that the macro pins are on M4 tracks and the rows are not cut.
 set cell_area [expr {([cell_area_um2] + [scan_swap_area_um2]) * (1 + $expected_growth)}]
 set core_area [expr {$cell_area / $target_utilization + [llength $tables] * $macro_width * $macro_height}]
-set logic_height [snap_up [expr {$core_area / $core_width - $macro_height}] 2.16]
-set core_height [expr {$logic_height + [snap_up $macro_height $row_height]}]
+
+# The top's outline settings, read in an interpreter of their own
+set top_settings [interp create]
+$top_settings eval [list set platform_dir $platform_dir]
+$top_settings eval [list set build_root $build_root]
+$top_settings eval {source flow/hje/setup.tcl}
+foreach name {row_channel column_channel eco_strip_height} {
+  set top_$name [$top_settings eval [list set $name]]
+}
+set top_margin [$top_settings eval {set core_margin}]
+interp delete $top_settings
+
+# Slice width. Three pairs at the least channel make a row 136 um wide, and a slice that
+# narrow stands so tall that the engine (two slices side by side, two above each other, the
+# band below) comes out narrower than high. We widen the pair channels in steps of 0.432 um
+# until the engine reaches the aspect we aim for. The channels then hold each way's capture
+# flops and the hold buffers at the table inputs, and the rows below the tables keep the rest.
+# Rows below the tables start on a multiple of 2.16 um, so that the macro pins are on M4
+# tracks and the rows are not cut.
+
+# Neighbouring pairs stand apart by twice the halo, since the tables' M4 edge shapes break
+# the spacing rule where they abut, and no row is left between them.
+set pair_gap [expr {2 * $macro_halo}]
+set channel $macro_channel
+while 1 {
+  set pair_offset [snap_up [expr {$macro_width + $channel}] $site_width]
+  set pair_pitch [snap_up [expr {$pair_offset + $macro_width}] $site_width]
+  set core_width [expr {$ways * $pair_pitch + ($ways - 1) * $pair_gap}]
+  set logic_height [snap_up [expr {$core_area / $core_width - $macro_height}] 2.16]
+  set core_height [expr {$logic_height + [snap_up $macro_height $row_height]}]
+  set slice_width [expr {$core_width + 2 * $core_margin}]
+  set slice_height [expr {$core_height + 2 * $core_margin}]
+  set engine_width [expr {2 * $slice_width + $top_column_channel + 2 * $top_margin}]
+  set band_height [expr {$engine_band_area / ($engine_width - 2 * $top_margin)}]
+  set engine_height [expr {2 * $slice_height + $top_row_channel + $top_eco_strip_height + $band_height + 2 * $top_margin}]
+  if {$engine_width / $engine_height >= $engine_aspect} {
+    break
+  }
+  set channel [expr {$channel + 0.432}]
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
-puts [format "core %.2f x %.2f um for %.0f um2 of cells" $core_width $core_height $cell_area]
+puts [format "core %.2f x %.2f um for %.0f um2 of cells, pair channels %.2f um" $core_width $core_height $cell_area $channel]
+puts [format "engine estimate %.1f x %.1f um, width over height %.3f" $engine_width $engine_height \
+  [expr {$engine_width / $engine_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
@@ -42,7 +76,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Table pairs
 set macro_y [expr {$core_ly + $logic_height}]
 for {set way 0} {$way < $ways} {incr way} {
-  set x [expr {$core_lx + $way * $pair_pitch}]
+  set x [expr {$core_lx + $way * ($pair_pitch + $pair_gap)}]
   set r_way [lindex $tables $way]
   set s_way [lindex $tables [expr {$way + $ways}]]
   place_macro -macro_name [$r_way getName] -location [list $x $macro_y] -orientation MY -exact

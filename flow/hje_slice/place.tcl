@@ -32,6 +32,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Every input that switches gets a buffer of its own. A few inputs meet a reset gate ahead
+# of their first flop, and sign-off wants a buffer between the port and any logic.
+buffer_ports -inputs
+set_opt_config -keep_port_buffers 1
+
 detailed_placement
 check_placement
 

@@ -13,14 +13,22 @@ set macro_channel 11.88
 set core_margin 2.16
 set macro_halo 1.08
 
-# The core is sized for the netlist after the scan swap plus what taps, buffering, repair,
-# the clock tree and hold padding add later: 17% on the trial netlist, most of it the hold
-# buffers at the table inputs.
+# The slice width is chosen so that the engine comes out at this width over height, the
+# middle of the allowed 1.0 to 1.3, with the top's band taken at its last trial size
+# (54 um high under slices 186 um wide).
+set engine_aspect 1.15
+set engine_band_area 20000
+
+# The core is sized for the netlist after the scan swap plus what taps, port buffers,
+# repair, the clock tree and hold padding add later, most of it hold cells on the scan
+# chains and at the table inputs.
 set expected_growth 0.15
 
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustment 0.25
+set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 set pin_layers {M5}
 
 # Power grid
@@ -35,14 +43,19 @@ set place_density 0.62
 # Clock tree
 set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+# A table's clock pin loads about 27 fF, so each pair's clock buffer is the largest tree cell.
+set macro_clock_span 30
+set macro_clock_cell BUFx12f_ASAP7_75t_L
 
 # Hold, in ps. Flat timing of the engine reads hold inside a slice a few ps worse than the
 # slice alone does, so the slice keeps that much in hand.
 set hold_margin 8
+set hold_drive_cell BUFx6f_ASAP7_75t_L
+set hold_pad_cell HB4xp67_ASAP7_75t_L
 
-# Abstract for the top, from the placed slice with its clock tree, so that the top sees the
-# slice's clock latency and one buffer's load on its clock pin
-set abstract_stage clock
+# Abstract for the top, from the routed slice
+set abstract_stage final
 
 # Scan
 set scan_chains(clk) {0 1 2 3}

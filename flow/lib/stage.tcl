@@ -8,6 +8,7 @@ set stage_start [clock milliseconds]
 
 source flow/lib/common.tcl
 source flow/lib/scan_chains.tcl
+source flow/lib/clock_tree.tcl
 source flow/$design/setup.tcl
 
 if {[file exists flow/$design/$stage.tcl]} {

@@ -1,0 +1,26 @@
+# Timing repair on extracted parasitics of the routed database, then fill
+
+open_stage route
+read_libraries {ss ff}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+unset_dont_use {HB*}
+
+# The estimates of the earlier stages read hold at the tables up to 25 ps better than
+# extraction does, so hold is closed here on extracted wires.
+set reports [stage_dir eco]
+file mkdir $reports
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+check_antennas -report_file $reports/antenna.rpt
+
+# Fill cells carry only the rails, so they go in after routing without new spacing faults.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage eco
+report_stage eco 1

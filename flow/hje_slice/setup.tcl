@@ -22,7 +22,7 @@ set engine_band_area 20000
 # The core is sized for the netlist after the scan swap plus what taps, port buffers,
 # repair, the clock tree and hold padding add later, most of it hold cells on the scan
 # chains and at the table inputs.
-set expected_growth 0.15
+set expected_growth 0.20
 
 # Routing
 set min_routing_layer M2

@@ -1,0 +1,16 @@
+name,figure,value
+hje_slice,bench_probe_latency_cycles,15
+hje_slice,bench_slice_tuples_per_kcycle,1000
+hje_slice,bench_slice_tuples_random_per_kcycle,947
+hje_slice,cell_area_um2,4921.19
+hje_slice,core_area_um2,18102.5
+hje_slice,die_area_um2,19311.9
+hje_slice,excepted_endpoints,0
+hje_slice,exceptions,2
+hje_slice,hold_slack_ns,0.009785
+hje_slice,period_ns,0.833
+hje_slice,power_mw,49.2185
+hje_slice,setup_slack_ns,0.060383
+hje_slice,synth_cells,21282
+hje_slice,timed_endpoints,33362
+hje_slice,wire_length_um,251532

@@ -4,7 +4,7 @@ Callicarpa-HJE integration notes
 
 .. |2^30| replace:: 2\ :sup:`30`
 
-The engine ``hje`` is a hard block of 349.49 × 299.16 um in ASAP7. It joins
+The engine ``hje`` is a hard block of 350.35 × 314.28 um in ASAP7 (trial placement). It joins
 two tuple streams on a 64-bit key within a time window and runs on a 1.2 GHz
 core clock (``clk``) and a 100 MHz APB clock (``pclk``), which are
 asynchronous to each other. Inside are four hardened slices (``hje_slice``)
@@ -60,7 +60,7 @@ is every figure that rests on it.
 Outline and pins
 ================
 
-The outline is a rectangle 1.168 wide to high. Every pin is on one of three
+The outline is a rectangle 1.115 wide to high. Every pin is on one of three
 edges:
 
 .. list-table::

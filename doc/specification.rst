@@ -871,7 +871,7 @@ every 48, that is 1.024 um in every 3.072 um). The blockages cover 33.4% of the
 engine's width. A strip of rows 5.4 um high along the north edge and an M7
 column 48 um wide up the east side are kept free for the ECO, which moves the
 result port to the north edge. The outline is a rectangle with width over
-height between 1.0 and 1.3, and 1.168 as built.
+height between 1.0 and 1.3, and 1.115 in the trial placement at three ways.
 
 ECO revision
 ------------
@@ -1013,10 +1013,14 @@ g_c          2.16         no slice pin faces the column channel
 g_r          10.80        the north slices' pins and repeaters
 H_north      5.40         rows kept free for the ECO's buffers
 m            2.16
-H_band       58.32        the top's cells at 45% of the band's rows
+H_band       69.12        the top's cells at 45% of the band's rows
 ============ ============ =============================================
 
-This gives an engine of 349.49 × 299.16 um, 1.168 wide to high.
+This gives an engine of 350.35 × 314.28 um, 1.115 wide to high, in the
+trial placement at three ways, with the top's cell area taken 35% above the
+netlist's for taps, repair and the tree. A first fit that took 12% gave a band
+of 58.32 um and an engine of 349.49 × 299.16 um (1.168), and missed timing at
+the merge by 75 ps after repair, so the band was made taller.
 
 The band is sized for the top's cells at 45% of its rows, looser than the
 slice because it carries the ingest buses, the records of all four slices and

@@ -28,16 +28,19 @@ Both levels meet the trial target of a WNS no worse than -42 ps after timing rep
 placement. The engine comes to 4 x 25,137 + 52,229 = 152,777 placed cells, against
 161,643 at four ways, and the trees and hold buffers add about 5,600 cells per slice and
 9,600 at the top. The slice's outline is 171.94 x 112.32 um (core 167.62 x 108.00 um, pair
-channels 20.95 um), and the engine, placed with the first fit of the slice (171.50 x
-110.16 um), 349.49 x 299.16 um, aspect 1.168, with channels of 2.16 um
-between the slice columns and 10.80 um between the rows, and 33.4% of the M7 tracks
-blocked for chip routes. ``scripts/check_floorplan.py`` passed at placement on both
+channels 20.95 um). The engine was placed with the first fit of the slice (171.50 x
+110.16 um). Its first floorplan, with the band sized for the top's cells plus 12%, was
+349.49 x 299.16 um (aspect 1.168) and missed by 75.3 ps after repair, on the merge paths
+below. With the band sized for 35% growth, the growth the first trial had shown, the
+engine is 350.35 x 314.28 um (aspect 1.115), and the rows above are from that run. The
+channels are 2.16 um between the slice columns and 10.80 um between the rows, and 33.4%
+of the M7 tracks are blocked for chip routes. ``scripts/check_floorplan.py`` passed at placement on both
 levels, and the slice's early sign-off (lock, placement, taps, SDC, constraints and
 exceptions in both modes) passed.
 
-At placement the top's worst paths were the merge's FIFO read select to its output data
+In the first floorplan the top's worst paths after repair were the merge's FIFO read select to its output data
 (a fan-out of 193 across the merge) and the output data flops to ``m_axis_res_tdata``,
-whose flops sat about 90 um west of the east pins. Repair met both.
+whose flops sat about 90 um west of the east pins. The taller band met both.
 
 The top's trial clock tree, balanced against the slices' insertion delay of about 213 ps,
 sits at 340 to 440 ps and misses by 7.9 ps; hold at the fast corner is -34 ps there. Both

@@ -1,0 +1,84 @@
+Runs
+====
+
+One row a run of the physical flow or of sign-off that decided something. Setup figures are
+at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, both at 833 ps with
+25 ps setup and 8 ps hold uncertainty and 5% derates; before the clock tree they use ideal
+clocks. Area is the die's. Each run has its record beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 9 9 9 9 8 10
+
+   * - Run (record)
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Trial placement at four ways (``trial-placement-4-ways.rst``)
+     - hje_slice
+     - placement, repair
+     - +57.5
+     - 0
+     - -9.3
+     - not routed
+     - not run
+     - 22,870
+   * - Trial placement at four ways
+     - hje
+     - placement, repair
+     - +42.4
+     - 0
+     - -12.8
+     - not routed
+     - not run
+     - 121,247
+   * - Trial placement at three ways (``trial-placement-3-ways.rst``)
+     - hje_slice
+     - placement, repair
+     - +44.7
+     - 0
+     - -0.1
+     - not routed
+     - not run
+     - 19,312
+   * - Trial placement at three ways
+     - hje
+     - placement, repair
+     - +45.7
+     - 0
+     - -12.8
+     - not routed
+     - not run
+     - 110,108
+   * - Slice to GDS, first fit (``slice-signoff.rst``)
+     - hje_slice
+     - GDS, whole sign-off
+     - +45.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 18,892
+   * - Slice to GDS, core for 20% growth (``slice-signoff.rst``)
+     - hje_slice
+     - GDS, SIGNOFF PASS
+     - +60.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 19,312
+   * - Top to global route (``top-route.rst``)
+     - hje
+     - global route, stopped
+     - -137.4
+     - -5,554
+     - -102.2
+     - 6,132
+     - not run
+     - 110,108

@@ -958,6 +958,44 @@ module hje_tb;
     ready_percent = 100;
     finish_phase("a beat 2^31 ahead of a stalled queue head", core_window, core_window);
     check_board_counters("lead hold against a queue head");
+
+  endtask
+
+  // A probe outside the sign-off runs, and a listed miss: R climbs 2^31 past its own head
+  // stalled in slice 0 while no S tuple waits anywhere, so only the head hold of the S
+  // ingest keeps S's beats back. On the current RTL the run hangs with R's head at the
+  // S watermark plus one and beats left untaken; run it with +test=gap_own_head.
+  task automatic test_gap_own_head();
+    logic [31:0] base;
+    logic [31:0] head_ts;
+    logic [63:0] key_fan;
+    logic [63:0] key_head;
+    test_vectors("gap");
+    key_fan = random.next64();
+    while (slice_of(key_fan, core_seed) != 0) key_fan = random.next64();
+    key_head = random.next64();
+    while (slice_of(key_head, core_seed) != 0) key_head = random.next64();
+    apb_write(ADDR_WINDOW, 32'h8000_0000);
+    wait_config("window for the head hold");
+    core_window = 32'h8000_0000;
+    ready_mode = READY_RANDOM;
+    base = base_above();
+    ready_percent = 0;
+    plan_fan(0, WAYS, 24, 1, key_fan);
+    base = plan_send(base, 0);
+    head_ts = base + 100;
+    void'(feed_push(0, 0, head_ts, key_head));
+    void'(feed_push(0, 1, head_ts + 32'h4000_0000, 0));
+    void'(feed_push(1, 1, head_ts + 32'h4000_0000, 0));
+    void'(feed_push(0, 1, head_ts + 32'h8000_0000, 0));
+    void'(feed_push(1, 1, head_ts + 32'h8000_0000, 0));
+    void'(feed_push(1, 0, head_ts + 32'h8000_0005, key_head));
+    void'(feed_push(0, 1, head_ts + 32'h8000_000A, 0));
+    void'(feed_push(1, 1, head_ts + 32'h8000_000A, 0));
+    repeat (400) @(posedge clk);
+    ready_percent = 100;
+    finish_phase("an S beat 2^31 ahead of a stalled R head", core_window, core_window);
+    check_board_counters("S lead hold against an R head");
   endtask
 
   // A timestamp base above both watermarks, or anywhere for streams that have not started
@@ -1315,6 +1353,7 @@ module hje_tb;
       "random02": test_vectors("random02", "slice_tuples_random_per_kcycle");
       "skew": test_vectors("skew");
       "gap": test_gap();
+      "gap_own_head": test_gap_own_head();
       "resets": test_resets();
       "reset_min": test_reset_min();
       "backpressure": test_backpressure();

@@ -226,4 +226,7 @@ in the same form.
        |2^30| and 3·|2^30|. The stage never sees a true step back of more
        than |2^30| or a lead of more than |2^31|, so the test is exact, and
        the specification's soundness argument now shows both bounds.
-     - ``gap``
+       Still open: the mirrored case, R climbing |2^31| past its own stalled
+       head while S is held, hangs the engine (probe ``gap_own_head``, not
+       yet diagnosed).
+     - ``gap``; ``gap_own_head`` fails

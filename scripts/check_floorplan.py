@@ -306,7 +306,7 @@ class Checker:
             for inst, pin in self.design.nets.get(net, []):
                 if inst == "PIN":
                     reached.append((inst, pin))
-                elif re.match(r"(BUF|HB|INV)", self.design.components[inst].master) and pin == "A":
+                elif re.match(r"(BUF|HB|INV|CKINV|CKBUF)", self.design.components[inst].master) and pin == "A":
                     pending.append(self.pin_net.get((inst, "Y")))
                 else:
                     reached.append((inst, pin))

@@ -24,6 +24,9 @@ PNR := laypnr
 PNR_THREADS ?= 4
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# Hooks of the router's own commands, which every stage sources (flow/lib/stage.tcl)
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Simulation: $(SIM_RUN) -f FILES.f --top TOP --seed N
 SIM := poppy
 SIM_RUN = $(SIM) sim

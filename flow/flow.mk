@@ -11,7 +11,7 @@ FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan_chains.tcl flow
 # $(call run_stage,LEVEL,STAGE,NETLIST,SDC) runs flow/LEVEL/STAGE.tcl, or flow/lib/STAGE.tcl
 define run_stage
 @mkdir -p $(BUILD)/$(1)/$(2)
-FLOW_DESIGN=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
+FLOW_DESIGN=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=$(PNR_HOOKS) \
   $(PNR_RUN) -log $(BUILD)/$(1)/$(2)/stage.log flow/lib/stage.tcl > /dev/null \
   || { tail -20 $(BUILD)/$(1)/$(2)/stage.log; exit 1; }
 @cat $(BUILD)/$(1)/$(2)/summary.txt

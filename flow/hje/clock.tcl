@@ -7,9 +7,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use_cells
 
 # The queue register files' clock pins are taken off the clock net while the tree is built
-# and then get a buffer for each queue at the depth of the register leaves, as the tables
-# do in the slice. The slices' clk pins stay on, and the builder balances them by the
-# clock tree latency in their timing views.
+# and then get a buffer for each queue, a little above the depth of the register leaves.
+# The slices' clk pins stay on, and the builder balances them by the clock tree latency
+# in their timing views.
 set block [ord::get_db_block]
 set clock_nets [lmap port {clk pclk} {[$block findBTerm $port] getNet}]
 set queue_clocks [detach_macro_clocks $queue_master {wclk rclk}]
@@ -18,7 +18,7 @@ set queue_clocks [detach_macro_clocks $queue_master {wclk rclk}]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_max_skew
-puts "[attach_to_register_tree $queue_clocks $macro_clock_span $macro_clock_cell] queue clock buffers"
+puts "[attach_to_register_tree $queue_clocks $macro_clock_span $macro_clock_cell $macro_clock_levels] queue clock buffers"
 set_propagated_clock [all_clocks]
 detailed_placement
 foreach net $clock_nets {

@@ -4,6 +4,7 @@ read_lefs
 read_libraries {ss ff}
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
+run_hook loaded
 read_constraints
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -56,14 +57,15 @@ foreach slice $slices {
   $slice setPlacementStatus LOCKED
 }
 
-# Queues: each column's four queues in a row at the bottom of the band, centred under the
-# column, R then S of the south slice, then of the north slice. The two register files of
-# a queue face each other across a channel that holds its prefetch flops.
+# Queues: each column's four queues in a row at the bottom of the band, R then S of the
+# south slice, then of the north slice. The row starts at the column's west edge, under the
+# slices' probe pins, where the picks that read the queues sit. The two register files of
+# a queue face each other across a channel that holds its prefetch flops. Pairs stand two
+# halos apart, because register files 10 nm apart break the spacing rule on M1 to M3.
 set pair_offset [snap_up [expr {$queue_width + $queue_channel}] $site_width]
-set pair_pitch [snap_up [expr {$pair_offset + $queue_width}] $site_width]
+set pair_pitch [snap_up [expr {$pair_offset + $queue_width + 2 * $macro_halo}] $site_width]
 for {set column 0} {$column < 2} {incr column} {
-  set centre [expr {$core_lx + $column * ($slice_width + $column_channel) + $slice_width / 2}]
-  set x [snap_down [expr {$centre - 2 * $pair_pitch}] 0.432]
+  set x [snap_up [expr {$core_lx + $column * ($slice_width + $column_channel) + $macro_halo}] 0.432]
   foreach number [list $column [expr {$column + 2}]] {
     foreach stream {r s} {
       set low [lindex [instances_of_path $queue_master "u_queue_$stream$number.*low*"] 0]
@@ -77,13 +79,46 @@ for {set column 0} {$column < 2} {incr column} {
   }
 }
 
+# Write masks: the 64 wmask pins of each register file share one tie cell in the queue's
+# channel. Repair would otherwise give every pin a tie of its own, a thousand cells
+# between the queues' pins, so the nets are kept whole.
+set block [ord::get_db_block]
+set index 0
+foreach queue $queues {
+  set masks [lmap iterm [$queue getITerms] {
+    expr {[string match wmask_in* [[$iterm getMTerm] getName]] ? $iterm : [continue]}
+  }]
+  set shared_net [[lindex $masks 0] getNet]
+  set tie [odb::dbInst_create $block [[net_driver $shared_net] getMaster] mask_tie_$index]
+  set net [odb::dbNet_create $block mask_high_$index]
+  [$tie findITerm H] connect $net
+  foreach iterm $masks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [$queue getBBox]
+  set orientation [$queue getOrient]
+  set pin_x [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin] - [[$tie getMaster] getWidth]}]
+  $tie setLocation $pin_x [expr {[$box yMin] + round(21.0 * $dbu)}]
+  $tie setPlacementStatus PLACED
+  set_dont_touch [get_nets mask_high_$index]
+  incr index
+}
+remove_unread_tie $shared_net
+
 # Rows along the north edge stay empty for the ECO's buffers. The blockage is soft because
 # the taps in those rows would fail a hard one.
 set strip_y [expr {$core_uy - $eco_strip_height}]
-set block [ord::get_db_block]
 set strip [odb::dbBlockage_create $block [expr {round($core_lx * $dbu)}] [expr {round($strip_y * $dbu)}] \
   [expr {round($core_ux * $dbu)}] [expr {round($core_uy * $dbu)}]]
 $strip setSoft
+
+# The channel between the slice rows holds only the north slices' repeaters. Without this
+# blockage the placer pulls the merge's FIFOs for those slices into it, and their read
+# selects then cross a south slice twice.
+set channel [odb::dbBlockage_create $block [expr {round($core_lx * $dbu)}] \
+  [expr {round(($south_y + $slice_height) * $dbu)}] [expr {round($core_ux * $dbu)}] [expr {round($north_y * $dbu)}]]
+$channel setSoft
 
 # M7 reservation for the chip's routes, and the ECO's column up the east side, which the
 # M7 supply straps may cross

@@ -6,11 +6,13 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-# The band ends where the south slices begin.
+# The band ends where the south slices begin. The ingest pins stay above the west queue
+# row, which starts at the core's edge.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slice_rows [lsort -integer [lmap slice [instances_of $slice_master] {lindex [$slice getLocation] 1}]]
 set band_top [expr {double([lindex $slice_rows 0]) / $dbu}]
-set_io_pin_constraint -region left:$core_margin-$band_top -pin_names {s_axis_r_* s_axis_s_*}
+set queue_top [tcl::mathfunc::max {*}[lmap queue [instances_of $queue_master] {[$queue getBBox] yMax}]]
+set_io_pin_constraint -region left:[expr {double($queue_top) / $dbu + 1}]-$band_top -pin_names {s_axis_r_* s_axis_s_*}
 set_io_pin_constraint -region right:$core_margin-$band_top -pin_names {m_axis_res_*}
 set_io_pin_constraint -region bottom:* \
   -pin_names {clk rst_n pclk presetn apb_* scan_en test_mode scan_in* scan_out*}
@@ -38,6 +40,22 @@ set_case_analysis 0 [get_ports scan_en]
 # of their first flop, and sign-off wants a buffer between the port and any logic.
 buffer_ports -inputs
 set_opt_config -keep_port_buffers 1
+
+# The slices' scan outputs reach their ports with no cell between, and sign-off wants a
+# buffer at every port that switches, so each gets one beside its pin.
+set index 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getMaster] getName] ne $slice_master} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $core_margin] \
+    -buffer_name scan_port_buf_${index}_ -net_name scan_port_${index}_
+  incr index
+}
 
 detailed_placement
 check_placement

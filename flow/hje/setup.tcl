@@ -16,7 +16,9 @@ set core_margin 2.16
 # draws the merge and the north slices' buses off M7 into it.
 set row_channel 10.8
 set column_channel 2.16
-set queue_channel 4.32
+# The channel between a queue's two register files carries the nets of about 290 signal
+# pins, which leave it on M3 and M5.
+set queue_channel 8.64
 set eco_strip_height 5.4
 set macro_halo 1.08
 
@@ -59,6 +61,10 @@ set clock_max_skew 20
 # 21 um away, outside the span.
 set macro_clock_span 10
 set macro_clock_cell BUFx12f_ASAP7_75t_L
+# Fed two stages above the register leaves, the queues are clocked about 30 ps ahead of
+# their registers. Each register file input needs 50 ps of hold, and the write paths
+# have over 150 ps of setup to spare, so this saves hold cells between the queues' pins.
+set macro_clock_levels 2
 
 # Hold, in ps
 set hold_margin 4

@@ -91,7 +91,9 @@ proc leaf_driver {net} {
 # buffer of their own, placed at their centre and driven from the net that feeds the
 # nearest register leaf buffer. The macros then see the same number of tree stages as the
 # registers, with a short wire instead of a leaf that is already loaded and may lie far off.
-proc attach_to_register_tree {detached span cell} {
+# With levels above 0 the buffer is fed that many tree stages above the leaves, which
+# clocks the macros earlier than the registers.
+proc attach_to_register_tree {detached span cell {levels 0}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set groups {}
   foreach entry $detached {
@@ -140,6 +142,17 @@ proc attach_to_register_tree {detached span cell} {
     set feed $root
     if {$best ne {}} {
       foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set feed [$iterm getNet]
+        }
+      }
+    }
+    for {set level 0} {$level < $levels && $feed ne $root} {incr level} {
+      set driver [leaf_driver $feed]
+      if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           set feed [$iterm getNet]
         }

@@ -48,6 +48,14 @@ proc stage_dir {stage} {
 
 proc open_stage {stage} {
   read_db [stage_dir $stage]/$::design.odb
+  run_hook loaded
+}
+
+# Runs hook_NAME where the tool layer defines one
+proc run_hook {name} {
+  if {[llength [info commands ::hook_$name]]} {
+    ::hook_$name
+  }
 }
 
 proc save_stage {stage} {

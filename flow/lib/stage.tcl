@@ -11,6 +11,11 @@ source flow/lib/scan_chains.tcl
 source flow/lib/clock_tree.tcl
 source flow/$design/setup.tcl
 
+# Hooks of the tool layer, if make names a file of them
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 if {[file exists flow/$design/$stage.tcl]} {
   source flow/$design/$stage.tcl
 } else {

@@ -82,3 +82,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 6,132
      - not run
      - 110,108
+   * - Top routed, run 6 (``top-route.rst``)
+     - hje
+     - GDS, five sign-off checks
+     - +38.7
+     - 0
+     - +5.0
+     - 23
+     - 0
+     - 110,108

@@ -1,0 +1,54 @@
+Top to routing
+==============
+
+The first pass of the engine top (three ways, first slice views) reached global route with
+6,132 edges of overflow, setup -137 ps at SS and hold -102 ps at FF, and was stopped there.
+Repair at global route reported::
+
+    [INFO RSZ-0037] Found 6311 long wires.
+    [INFO RSZ-9972] Found 5413 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 12771 buffers in 10274 nets.
+
+These are the router's own crosstalk cures, on nets into and over the slices and on long
+nets. No limit asks for them, since sign-off times without coupling. Replayed on the clock
+stage's database, repair added 13,928 buffers with the cures on and 45 with them off, and
+the worst slack before timing repair went from -890 ps to -268 ps. The second cause was the
+channel between the slice rows: the placer had pulled part of the merge's FIFOs there, and
+the worst path ran from a FIFO read select in the band up over ``u_slice1`` and back
+(342 ps on one wire).
+
+Each later run kept the fixes before it:
+
+=== ============================================================ ======= ======== ============= ========= ====
+Run Change                                                       Cells   Overflow WNS / TNS ps  Hold (ps) DRC
+=== ============================================================ ======= ======== ============= ========= ====
+0   first pass                                                   79,355  6,132    -137 / -5,554 -102      --
+1   crosstalk cures off, soft blockage over the row channel      56,070  221      +2.6 / 0      +2.3      --
+2   one tie cell per register file, queue clocks two levels up   55,003  205      +13.5 / 0     +5.6      --
+3   queue rows under the probe pins, 8.64 um queue channels      53,435  21       +11.6 / 0     +7.4      18
+5   2.16 um between queue pairs                                  53,416  16       +19.1 / 0     +5.0      0
+6   a buffer at each top port that a slice drives                51,506  23       +16.4 / 0     +7.1      0
+=== ============================================================ ======= ======== ============= ========= ====
+
+Figures are at global route; DRC is the detailed router's count. Run 4 turned the S
+register files over and was worse (setup -0.5 ps, overflow 32), so it was taken back. The
+remaining overflow sits over the register files' pin edges, every such edge still has free
+tracks, and detailed routing finished with no violation. The 18 markers of run 3 were
+spacing faults between register files placed 10 nm apart. The ties came from placement,
+which gave each of the 1,024 write-mask pins its own tie cell. The queue macros had been
+clocked 35 ps after their registers, which added hold cells at their inputs.
+
+Run 6 went on through detailed routing, the timing ECO, fill, the final database and the
+GDS merge: +41.7 ps setup and +5.4 ps hold on extracted wires. A sign-off run of five
+checks on it (``--only slack,electrical,clocks,routing,placement``)::
+
+    figures: setup_slack_ns=0.038726 hold_slack_ns=0.005031 router_violations=0
+             clock_skew_ns=0.0213 clock_latency_ns=0.374 placed_cells=47457
+    SIGNOFF PARTIAL: placement, routing, slack, clocks, electrical pass
+
+Not run on the top: drc, lvs, grid, ir, power, equivalence and the rest of the whole
+sign-off. The top was synthesized against the slice views from before the slice's rebuild
+(then 110.16 um high, now 112.32 um), and was placed with the new views. Paths through the
+register files are estimates (typical-only views), and the slices are timed by their
+views, not flat. The floorplan check passed at run 6's clock stage; at run 5's it failed one
+chain (715 flops, 2,270 in no chain) while passing at placement, which is not explained.

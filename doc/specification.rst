@@ -903,13 +903,25 @@ the grid. The top has rails and M5 and M6 straps in the band, the
 channels and the north strip, and M7 straps over the whole engine that land on
 the slices' M6 pins. Its supply pins are on M7.
 
+In the top the M5 straps stand 2.7 um apart, so that every short row segment
+between two queue macros meets a strap of each rail, and the M6 straps 5.4 um
+apart. The M7 pairs use the free part of every second period of the M7
+reservation (6.144 um apart, 17.7% of M7). The IR analysis draws a slice's
+current at the middle of its M6 pins, and the current then runs along those
+pins to the nearest M7 strap of its rail, about 3.6 mV for each micron at a
+slice's 49 mW. Every rail therefore gets an extra M7 strap within a micron of
+the slices' pin midline where the regular pattern leaves none: a pair over the
+west column and a VDD strap over the east. The queue macros' M5 straps are
+0.408 um wide, for seven-cut vias onto their thin M4 stripes.
+
 The static drop limit is 3% per rail for the engine. Because the drops of the
 two levels add, it is split into 2% inside a slice, measured from the slice's
 M6 pins, and 1% in the top. At the typical corner's 0.70 V that is 14 mV and
-7 mV. The analysis counts 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for
-each ``fakeregfile_64x64``, so a slice's six table macros draw 18 mW (26 mA)
-and the top's sixteen queue macros 16 mW (23 mA). The logic's share comes from
-the workload run's activity.
+7 mV. The analysis adds 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for
+each ``fakeregfile_64x64`` to what their views give at the workload run's
+activity, which is also where the logic's share comes from. A queue register
+file then draws 7.6 mW at the typical corner and a slice 49 mW in all, as its
+own run measures.
 
 Sizes and margins
 =================

@@ -91,3 +91,30 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 23
      - 0
      - 110,108
+   * - Top whole sign-off on commit 6e820c2 (``hje_signoff_excerpt.txt``)
+     - hje
+     - GDS, sign-off stopped at 40 minutes
+     - +38.7
+     - 0
+     - +5.0
+     - 23
+     - not reached
+     - 110,108
+   * - Top grid, run 7 (``top-grid.rst``)
+     - hje
+     - GDS, ir, slack and routing
+     - +32.4
+     - 0
+     - +4.1
+     - 13
+     - 0
+     - 110,108
+   * - Top grid, run 8 (``top-grid.rst``)
+     - hje
+     - GDS, ir
+     - +39.1
+     - 0
+     - +5.7
+     - 11
+     - 0
+     - 110,108

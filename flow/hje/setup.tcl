@@ -47,6 +47,9 @@ set eco_column_width 48.0
 # Power grid
 set supply_pin_layer M7
 set strap_pitch 5.4
+# M5 at half the M6 pitch, so that the short row segments between the queue macros reach
+# a strap of each rail
+set m5_strap_pitch 2.7
 set m7_strap_width 0.544
 set m7_strap_spacing 0.4
 

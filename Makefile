@@ -198,3 +198,52 @@ scan-shift-top:
 	  --block-netlist $(SCAN_SLICE_NETLIST) --block-chains $(SCAN_SLICE_CHAINS) \
 	  --bench tb/hje_scan_top_tb.sv --top hje_scan_top_tb --out $(VER)/scan_top \
 	  --simulator '$(SIM_CAPPED)'
+
+# Flat timing of the engine: both final netlists, the slice's parasitics on each slice
+# instance and the top's on its own nets, in one session for each mode and corner.
+# To see it fail, give it a copy of an input under build/flat/, for example an SDC with a
+# shorter period (FLAT_SDC_func=...) or a slice SPEF with nets taken out (FLAT_SLICE_SPEF=...),
+# with FLAT=build/flat/NAME so that the real summary stays.
+.PHONY: flat-timing
+
+FLAT ?= $(BUILD)/flat
+FLAT_THREADS ?= 3
+FLAT_TOP_NETLIST ?= $(TOP_FINAL).v
+FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
+FLAT_SLICE_NETLIST ?= $(SLICE_FINAL).v
+FLAT_SLICE_SPEF ?= $(SLICE_FINAL).spef
+FLAT_LIMITS ?= signoff/hje.limits.toml
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= ss ff
+FLAT_SDC_func ?= constraints/hje_func.sdc
+FLAT_SDC_shift ?= constraints/hje_shift.sdc
+FLAT_SLICES := 4
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+  $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)))
+
+# $(call flat_libs,CORNER): every cell library of both levels, then the macros' typical views
+FLAT_TAG_ss := SS
+FLAT_TAG_ff := FF
+flat_libs = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(FLAT_TAG_$(1))_nldm_*.lib*))) $(REGFILE_LIB) $(RAM_LIB)
+
+flat-timing: PNR_THREADS = $(FLAT_THREADS)
+flat-timing:
+	@rm -rf $(FLAT)/summary.txt $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)))
+	@mkdir -p $(FLAT)
+	@for mode in $(FLAT_MODES); do \
+	  python3 scripts/flat_timing.py uncertainty --limits $(FLAT_LIMITS) --mode $$mode \
+	    --out $(FLAT)/uncertainty_$$mode.tcl || exit 1; \
+	done
+	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	  echo "flat timing, $(mode) at $(corner)"; \
+	  FLAT_OUT=$(FLAT)/$(mode)_$(corner) \
+	  FLAT_LIBS='$(call flat_libs,$(corner))' \
+	  FLAT_TOP=hje FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_MODULE=hje_slice FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  FLAT_SDC=$(FLAT_SDC_$(mode)) FLAT_UNCERTAINTY=$(FLAT)/uncertainty_$(mode).tcl \
+	  FLAT_TYPICAL_MACROS='fakeregfile_64x64 fakeram_256x128' \
+	  $(PNR_RUN) -log $(FLAT)/$(mode)_$(corner).log scripts/flat_timing.tcl > /dev/null \
+	  || grep -E '^(\[ERROR|Error)' $(FLAT)/$(mode)_$(corner).log;))
+	python3 scripts/flat_timing.py summary --dir $(FLAT) --slices $(FLAT_SLICES) --inputs $(FLAT_INPUTS) \
+	  --sessions $(foreach corner,$(FLAT_CORNERS),$(addsuffix _$(corner),$(FLAT_MODES)))

@@ -247,3 +247,21 @@ flat-timing:
 	  || grep -E '^(\[ERROR|Error)' $(FLAT)/$(mode)_$(corner).log;))
 	python3 scripts/flat_timing.py summary --dir $(FLAT) --slices $(FLAT_SLICES) --inputs $(FLAT_INPUTS) \
 	  --sessions $(foreach corner,$(FLAT_CORNERS),$(addsuffix _$(corner),$(FLAT_MODES)))
+
+# Engine targets that sign-off does not measure. The sign-off folders, final layouts and
+# flat-timing summary are read where they lie and are not prerequisites, so that this
+# target never starts a layout or sign-off run.
+.PHONY: targets
+
+TARGETS := $(BUILD)/targets
+TARGETS_SLICE_SIGNOFF ?= $(BUILD)/signoff/hje_slice
+TARGETS_TOP_SIGNOFF ?= $(BUILD)/signoff/hje
+TARGETS_SLICE_DEF ?= $(SLICE_FINAL).def
+TARGETS_TOP_DEF ?= $(TOP_FINAL).def
+TARGETS_FLAT ?= $(BUILD)/flat/summary.txt
+
+targets:
+	python3 scripts/targets.py --slice-signoff $(TARGETS_SLICE_SIGNOFF) --top-signoff $(TARGETS_TOP_SIGNOFF) \
+	  --slice-def $(TARGETS_SLICE_DEF) --slice-lef $(KIT_LEFS) $(RAM_LEF) \
+	  --top-def $(TARGETS_TOP_DEF) --top-lef $(KIT_LEFS) $(REGFILE_LEF) $(SLICE_ABSTRACT)/hje_slice.lef \
+	  --flat $(TARGETS_FLAT) --out $(TARGETS)/targets.txt

@@ -1,0 +1,1 @@
+set core_margin 1.0

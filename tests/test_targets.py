@@ -1,0 +1,353 @@
+"""Unit tests of the engine target checks on small layouts and sign-off outputs."""
+
+import shutil
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "targets"
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import targets  # noqa: E402
+
+
+def verdicts(results):
+    """TARGET lines by name, as (value, limit, verdict)."""
+    found = {}
+    for line in results.lines:
+        words = line.split()
+        if words[0] == "TARGET":
+            found[words[1]] = tuple(words[2:5])
+    return found
+
+
+def copy_case(tmp_path, name):
+    shutil.copytree(CASES / name, tmp_path / name)
+    return tmp_path / name
+
+
+def edit(path, old, new):
+    text = path.read_text()
+    assert old in text
+    path.write_text(text.replace(old, new))
+
+
+def variant(tmp_path, name, old, new):
+    path = tmp_path / name
+    shutil.copy(CASES / name, path)
+    edit(path, old, new)
+    return path
+
+
+def slice_layout(def_path):
+    return targets.read_layout("hje_slice", str(def_path), [str(CASES / "cells.lef")],
+                               str(CASES / "slice_settings.tcl"))
+
+
+def top_layout(def_path):
+    return targets.read_layout("hje", str(def_path), [str(CASES / "cells.lef")],
+                               str(CASES / "top_settings.tcl"))
+
+
+# IR drop
+
+def run_ir(slice_dir, top_dir):
+    results = targets.Results()
+    targets.check_ir(results, str(slice_dir), str(top_dir))
+    return verdicts(results)
+
+
+def test_ir_sums_slice_and_top_at_the_slice_pins():
+    found = run_ir(CASES / "signoff_slice", CASES / "signoff_top")
+    assert found["ir_VDD_mv"] == ("15.00", "<=21.00", "PASS")
+    assert found["ir_VSS_mv"] == ("14.00", "<=21.00", "PASS")
+    assert found["ir_top_own_VDD_mv"] == ("10.00", "<=21.00", "PASS")
+    assert found["ir_top_own_VSS_mv"] == ("9.00", "<=21.00", "PASS")
+
+
+def test_ir_fails_when_the_levels_add_past_the_limit(tmp_path):
+    top = copy_case(tmp_path, "signoff_top")
+    # 19 mV at a slice pin passes alone and fails with the slice's own 3 mV
+    edit(top / "ir" / "VDD.voltage.csv", "u_slice3,VDD,M1,18.0000,16.0000,0.691000",
+          "u_slice3,VDD,M1,18.0000,16.0000,0.681000")
+    found = run_ir(CASES / "signoff_slice", top)
+    assert found["ir_VDD_mv"] == ("22.00", "<=21.00", "FAIL")
+    assert found["ir_VSS_mv"][2] == "PASS"
+
+
+def test_ir_fails_at_a_top_cell_past_the_limit(tmp_path):
+    top = copy_case(tmp_path, "signoff_top")
+    edit(top / "ir" / "VSS.voltage.csv", "u_buf0,VSS,M1,6.0000,1.0000,0.005000",
+          "u_buf0,VSS,M1,6.0000,1.0000,0.025000")
+    found = run_ir(CASES / "signoff_slice", top)
+    assert found["ir_top_own_VSS_mv"] == ("25.00", "<=21.00", "FAIL")
+
+
+def test_ir_fails_on_a_missing_rail(tmp_path):
+    slice_dir = copy_case(tmp_path, "signoff_slice")
+    (slice_dir / "ir" / "VSS.voltage.csv").unlink()
+    found = run_ir(slice_dir, CASES / "signoff_top")
+    assert found["ir_VSS_mv"] == ("missing", "<=21.00", "FAIL")
+    assert found["ir_top_own_VSS_mv"][2] == "FAIL"
+    assert found["ir_VDD_mv"][2] == "PASS"
+
+
+def test_ir_fails_without_the_supply_voltage(tmp_path):
+    top = copy_case(tmp_path, "signoff_top")
+    (top / "ir" / "VDD.log").write_text("SCRIPT FINISHED\n")
+    assert run_ir(CASES / "signoff_slice", top)["ir_VDD_mv"][2] == "FAIL"
+
+
+def test_ir_fails_on_an_analysis_at_another_supply(tmp_path):
+    top = copy_case(tmp_path, "signoff_top")
+    edit(top / "ir" / "VDD.log", "7.00e-01", "7.70e-01")
+    assert run_ir(CASES / "signoff_slice", top)["ir_VDD_mv"] == ("missing", "<=21.00", "FAIL")
+
+
+def test_ir_fails_when_a_slice_is_not_in_the_top_file(tmp_path):
+    top = copy_case(tmp_path, "signoff_top")
+    edit(top / "ir" / "VDD.voltage.csv", "u_slice3,VDD,M1,18.0000,16.0000,0.691000\n", "")
+    found = run_ir(CASES / "signoff_slice", top)
+    assert found["ir_VDD_mv"] == ("missing", "<=21.00", "FAIL")
+
+
+def test_ir_fails_on_an_unreadable_voltage(tmp_path):
+    top = copy_case(tmp_path, "signoff_top")
+    edit(top / "ir" / "VSS.voltage.csv", "0.010000", "n/a")
+    assert run_ir(CASES / "signoff_slice", top)["ir_VSS_mv"][2] == "FAIL"
+
+
+# Slice layout
+
+def run_slice(def_path, signoff_dir=CASES / "signoff_slice"):
+    results = targets.Results()
+    targets.check_slice(results, slice_layout(def_path), str(signoff_dir))
+    return verdicts(results), results.lines
+
+
+def test_slice_utilization_and_slvt_pass():
+    found, lines = run_slice(CASES / "slice.def")
+    # 150 um2 of cells and 3 um2 of taps over 18 x 18 um less one 6 x 6 um macro
+    assert found["slice_utilization_pct"] == ("53.1", "52+-2", "PASS")
+    assert found["slvt_share_slice_pct"] == ("27.3", "<=35", "PASS")
+    assert any("sign-off's utilisation_pct 74.1%" in line for line in lines)
+
+
+def test_slice_utilization_fails_on_a_sparse_core(tmp_path):
+    path = variant(tmp_path, "slice.def", "- u_buf5 BUFx4_ASAP7_75t_L + PLACED ( 1000 7000 ) N ;\n", "")
+    edit(path, "- u_buf4 BUFx4_ASAP7_75t_L + PLACED ( 11000 4000 ) N ;\n", "")
+    found, _ = run_slice(path)
+    assert found["slice_utilization_pct"] == ("42.7", "52+-2", "FAIL")
+
+
+def test_slice_utilization_leaves_out_fill_and_decap(tmp_path):
+    # Two more fill cells would add 10 points if they were counted
+    path = variant(tmp_path, "slice.def", "- DECAP_0 DECAPx1_ASAP7_75t_L",
+                   "- FILLER_2 FILLERxp5_ASAP7_75t_L + PLACED ( 14000 16000 ) N ;\n- DECAP_0 DECAPx1_ASAP7_75t_L")
+    found, _ = run_slice(path)
+    assert found["slice_utilization_pct"][0] == "53.1"
+
+
+def test_slice_utilization_fails_without_a_clock_tree(tmp_path):
+    path = variant(tmp_path, "slice.def", "- clk ( PIN clk ) ( clock_buf A ) ;",
+                   "- clk ( PIN clk ) ( clock_buf A ) ( u_buf0 A ) ( u_buf1 A ) ( u_buf2 A ) ( u_buf3 A ) ;")
+    found, _ = run_slice(path)
+    assert found["slice_utilization_pct"] == ("missing", "52+-2", "FAIL")
+
+
+def test_slice_slvt_share_fails_past_the_limit(tmp_path):
+    path = variant(tmp_path, "slice.def", "- u_buf0 BUFx4_ASAP7_75t_L", "- u_buf0 INVx1_ASAP7_75t_SL")
+    edit(path, "- u_buf1 BUFx4_ASAP7_75t_L", "- u_buf1 INVx1_ASAP7_75t_SL")
+    found, _ = run_slice(path)
+    assert found["slvt_share_slice_pct"] == ("45.5", "<=35", "FAIL")
+
+
+def test_slice_layout_fails_without_a_lef_for_a_cell(tmp_path):
+    path = variant(tmp_path, "slice.def", "- u_buf0 BUFx4_ASAP7_75t_L", "- u_buf0 NAND2x1_ASAP7_75t_L")
+    with pytest.raises(targets.InputError):
+        slice_layout(path)
+
+
+# Engine layout
+
+def run_engine(def_path):
+    results = targets.Results()
+    targets.check_engine(results, top_layout(def_path), str(def_path))
+    return verdicts(results), results.lines
+
+
+def test_engine_targets_pass():
+    found, _ = run_engine(CASES / "top.def")
+    assert found["slice_channel_max_um"] == ("2.00", "<=12", "PASS")
+    assert found["engine_aspect"] == ("1.200", "1.0..1.3", "PASS")
+    assert found["slvt_share_top_pct"] == ("25.0", "<=35", "PASS")
+    # 8 blockages of 16 tracks over 384 tracks, with the straps and the wire between them
+    assert found["m7_reserved_pct"] == ("33.33", ">=33.3", "PASS")
+
+
+def test_engine_channel_fails_past_12_um(tmp_path):
+    path = variant(tmp_path, "top.def", "- u_slice2 hje_slice + FIXED ( 1000 13000 ) N ;",
+                   "- u_slice2 hje_slice + FIXED ( 1000 23500 ) N ;")
+    edit(path, "- u_slice3 hje_slice + FIXED ( 13000 13000 ) N ;", "- u_slice3 hje_slice + FIXED ( 13000 23500 ) N ;")
+    found, _ = run_engine(path)
+    assert found["slice_channel_max_um"] == ("12.50", "<=12", "FAIL")
+
+
+def test_engine_channel_fails_on_overlapping_slices(tmp_path):
+    path = variant(tmp_path, "top.def", "- u_slice1 hje_slice + FIXED ( 13000 5000 ) N ;",
+                   "- u_slice1 hje_slice + FIXED ( 10000 5000 ) N ;")
+    assert run_engine(path)[0]["slice_channel_max_um"][2] == "FAIL"
+
+
+def test_engine_channel_fails_without_four_slices(tmp_path):
+    path = variant(tmp_path, "top.def", "- u_slice3 hje_slice", "- u_slice3 fakeregfile_64x64")
+    assert run_engine(path)[0]["slice_channel_max_um"] == ("missing", "<=12", "FAIL")
+
+
+def test_engine_aspect_fails_outside_the_range(tmp_path):
+    path = variant(tmp_path, "top.def", "DIEAREA ( 0 0 ) ( 24576 20480 ) ;", "DIEAREA ( 0 0 ) ( 24576 25600 ) ;")
+    assert run_engine(path)[0]["engine_aspect"] == ("0.960", "1.0..1.3", "FAIL")
+
+
+def test_engine_slvt_share_fails_past_the_limit(tmp_path):
+    path = variant(tmp_path, "top.def", "- u_buf0 BUFx4_ASAP7_75t_L", "- u_buf0 INVx1_ASAP7_75t_SL")
+    assert run_engine(path)[0]["slvt_share_top_pct"] == ("50.0", "<=35", "FAIL")
+
+
+def test_m7_fails_with_a_strap_in_a_reserved_stripe(tmp_path):
+    path = variant(tmp_path, "top.def", "STRIPE ( 5120 0 ) ( 5120 20480 )", "STRIPE ( 3584 0 ) ( 3584 20480 )")
+    found, lines = run_engine(path)
+    # The strap covers 3.312 to 3.856 um and so takes the ten tracks from 3.280 to 3.856 um
+    assert found["m7_reserved_pct"] == ("30.73", ">=33.3", "FAIL")
+    assert any("10 of them crossed" in line for line in lines)
+
+
+def test_m7_fails_with_a_signal_wire_in_a_reserved_stripe(tmp_path):
+    path = variant(tmp_path, "top.def", "+ ROUTED M7 ( 2560 3000 ) ( * 9000 ) ;", "+ ROUTED M7 ( 3600 3000 ) ( * 9000 ) ;")
+    found, lines = run_engine(path)
+    assert found["m7_reserved_pct"] == ("33.07", ">=33.3", "FAIL")
+    assert any("1 of them crossed" in line for line in lines)
+
+
+def test_m7_fails_with_too_few_blockages(tmp_path):
+    path = variant(tmp_path, "top.def", "- LAYER M7 RECT ( 21504 0 ) ( 22528 20480 ) ;\n", "")
+    assert run_engine(path)[0]["m7_reserved_pct"] == ("29.17", ">=33.3", "FAIL")
+
+
+def test_m7_leaves_out_blockages_short_of_the_full_height(tmp_path):
+    path = variant(tmp_path, "top.def", "- LAYER M7 RECT ( 21504 0 ) ( 22528 20480 ) ;",
+                   "- LAYER M7 RECT ( 21504 5000 ) ( 22528 20480 ) ;")
+    assert run_engine(path)[0]["m7_reserved_pct"][2] == "FAIL"
+
+
+def test_m7_fails_without_tracks(tmp_path):
+    path = variant(tmp_path, "top.def", "TRACKS X 16 DO 384 STEP 64 LAYER M7 ;\n", "")
+    assert run_engine(path)[0]["m7_reserved_pct"] == ("missing", ">=33.3", "FAIL")
+
+
+# Flat timing
+
+def run_flat(path):
+    results = targets.Results()
+    targets.check_flat(results, str(path))
+    return verdicts(results)
+
+
+def test_flat_skew_and_insertion_pass():
+    found = run_flat(CASES / "flat_summary.txt")
+    # At ss the latest slice register is at 393 ps and the earliest top register at 330 ps
+    assert found["flat_clock_skew_ps"] == ("63.0", "<=80", "PASS")
+    assert found["flat_insertion_offset_ps"] == ("9.0", "<=80", "PASS")
+
+
+def test_flat_skew_fails_past_the_budget(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "latency_u_slice2_min_ff_ps 190.0", "latency_u_slice2_min_ff_ps 150.0")
+    found = run_flat(path)
+    assert found["flat_clock_skew_ps"] == ("90.0", "<=80", "FAIL")
+    assert found["flat_insertion_offset_ps"][2] == "PASS"
+
+
+def test_flat_insertion_fails_past_the_budget(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "latency_u_slice1_mean_ss_ps 363.0", "latency_u_slice1_mean_ss_ps 450.0")
+    edit(path, "latency_u_slice1_max_ss_ps 391.0", "latency_u_slice1_max_ss_ps 470.0")
+    found = run_flat(path)
+    assert found["flat_insertion_offset_ps"] == ("90.0", "<=80", "FAIL")
+
+
+def test_flat_fails_on_a_missing_summary(tmp_path):
+    found = run_flat(tmp_path / "summary.txt")
+    assert found["flat_clock_skew_ps"] == ("missing", "<=80", "FAIL")
+    assert found["flat_insertion_offset_ps"] == ("missing", "<=80", "FAIL")
+
+
+def test_flat_fails_without_a_slice_figure(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "latency_u_slice3_mean_ff_ps 210.0\n", "")
+    assert run_flat(path)["flat_clock_skew_ps"][2] == "FAIL"
+
+
+def test_flat_fails_on_a_summary_without_latencies(tmp_path):
+    path = tmp_path / "summary.txt"
+    path.write_text("setup_wns_func_ss_ps 25.5\nverdict FLAT PASS\n")
+    assert run_flat(path)["flat_clock_skew_ps"][2] == "FAIL"
+
+
+# Probe latency
+
+def run_latency(signoff_dir):
+    results = targets.Results()
+    targets.check_latency(results, str(signoff_dir))
+    return verdicts(results)
+
+
+def test_probe_latency_passes():
+    assert run_latency(CASES / "signoff_top")["probe_latency_cycles"] == ("7", "<=8", "PASS")
+
+
+def test_probe_latency_fails_past_8_cycles(tmp_path):
+    top = copy_case(tmp_path, "signoff_top")
+    (top / "bench" / "run.test=latency.log").write_text("FIGURE probe_latency_cycles 9\n")
+    assert run_latency(top)["probe_latency_cycles"] == ("9", "<=8", "FAIL")
+
+
+def test_probe_latency_fails_without_the_figure(tmp_path):
+    top = copy_case(tmp_path, "signoff_top")
+    (top / "bench" / "run.test=backpressure.log").unlink()
+    assert run_latency(top)["probe_latency_cycles"] == ("missing", "<=8", "FAIL")
+
+
+# Whole script
+
+def arguments(**changes):
+    values = {
+        "--slice-signoff": CASES / "signoff_slice",
+        "--top-signoff": CASES / "signoff_top",
+        "--slice-def": CASES / "slice.def",
+        "--top-def": CASES / "top.def",
+        "--slice-lef": CASES / "cells.lef",
+        "--top-lef": CASES / "cells.lef",
+        "--slice-settings": CASES / "slice_settings.tcl",
+        "--top-settings": CASES / "top_settings.tcl",
+        "--flat": CASES / "flat_summary.txt",
+    }
+    values.update(changes)
+    return [str(item) for pair in values.items() for item in pair]
+
+
+def test_main_passes_on_good_inputs(tmp_path, capsys):
+    out = tmp_path / "targets.txt"
+    assert targets.main(arguments(**{"--out": out})) == 0
+    lines = [line for line in capsys.readouterr().out.splitlines() if line.startswith("TARGET")]
+    assert len(lines) == 13
+    assert all(line.endswith(" PASS") for line in lines)
+    assert out.read_text().splitlines()[-1] == "all targets passed"
+
+
+def test_main_fails_on_a_missing_layout(tmp_path, capsys):
+    status = targets.main(arguments(**{"--top-def": tmp_path / "hje.def"}))
+    output = capsys.readouterr().out
+    assert status == 1
+    assert "TARGET engine_aspect missing 1.0..1.3 FAIL" in output
+    assert "TARGET m7_reserved_pct missing >=33.3 FAIL" in output
+    assert "4 targets failed" in output

@@ -140,19 +140,39 @@ check-floorplan-slice: $(SLICE_PLACED).def
 ci: test mutants synth-slice synth-top check-placed-slice equiv-slice-placed early-slice early-top check-floorplan-slice
 
 # Whole sign-off from a clean checkout: the slice to its final layout and views, the top on
-# those views, then both sign-off runs and the floorplan and scan targets. The stages run
-# one make call after another, so that the top's synthesis sees the slice's views.
+# those views, then both sign-off runs and the project's own checks. The stages run one
+# make call after another, so that the top's synthesis sees the slice's views. Every check
+# runs even after one fails; each prints its verdict, and the target fails if any did.
 SLICE_FINAL := $(BUILD)/hje_slice/final/hje_slice
 TOP_FINAL := $(BUILD)/hje/final/hje
+VERDICTS := $(BUILD)/verdicts
+
+# $(call judge,NAME,COMMAND) runs COMMAND into VERDICTS/NAME.log and records its verdict.
+# A sign-off run is judged by its last line, the rest by their exit status.
+define judge
+@mkdir -p $(VERDICTS)
+@if $(2) > $(VERDICTS)/$(1).log 2>&1; then status=PASS; else status=FAIL; fi; \
+  last=$$(tail -1 $(VERDICTS)/$(1).log); \
+  case "$$last" in SIGNOFF*) status="$$status ($$last)";; esac; \
+  echo "$(1): $$status" | tee -a $(VERDICTS)/all.txt
+endef
 
 signoff:
 	$(MAKE) synth-slice equiv-slice
 	$(MAKE) $(SLICE_FINAL).def $(SLICE_FINAL).gds abstract-slice
 	$(MAKE) synth-top
 	$(MAKE) $(TOP_FINAL).def $(TOP_FINAL).gds
-	$(SIGNOFF) signoff/hje_slice.toml --out $(BUILD)/signoff/hje_slice
-	$(SIGNOFF) signoff/hje.toml --out $(BUILD)/signoff/hje
-	$(MAKE) check-floorplan CHECK_STAGE=final
+	@rm -rf $(VERDICTS)
+	$(call judge,signoff-hje_slice,$(SIGNOFF) signoff/hje_slice.toml --out $(BUILD)/signoff/hje_slice)
+	$(call judge,signoff-hje,$(SIGNOFF) signoff/hje.toml --out $(BUILD)/signoff/hje)
+	$(call judge,check-floorplan,$(MAKE) check-floorplan CHECK_STAGE=final)
+	$(call judge,reset-check,$(MAKE) reset-check)
+	$(call judge,scan-shift-slice,$(MAKE) scan-shift-slice SCAN_STAGE=final)
+	$(call judge,scan-shift-top,$(MAKE) scan-shift-top SCAN_STAGE=final)
+	$(call judge,flat-timing,$(MAKE) flat-timing)
+	$(call judge,targets,$(MAKE) targets)
+	@echo "verdicts in $(VERDICTS)/all.txt"
+	@! grep -q ': FAIL' $(VERDICTS)/all.txt
 
 # Own checks beside sign-off: the four-state reset check of the top RTL and the scan shift
 # through every chain of the stitched netlists. To see the reset check fail, copy rtl/ into

@@ -222,7 +222,8 @@ scan-shift-top:
 # Flat timing of the engine: both final netlists, the slice's parasitics on each slice
 # instance and the top's on its own nets, in one session for each mode and corner.
 # To see it fail, give it a copy of an input under build/flat/, for example an SDC with a
-# shorter period (FLAT_SDC_func=...) or a slice SPEF with nets taken out (FLAT_SLICE_SPEF=...),
+# shorter period (FLAT_SDC_func=...), an SDC with a false path through the slice pins, which
+# leaves no crossing endpoint, or a slice SPEF with nets taken out (FLAT_SLICE_SPEF=...),
 # with FLAT=build/flat/NAME so that the real summary stays.
 .PHONY: flat-timing
 

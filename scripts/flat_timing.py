@@ -87,6 +87,19 @@ def summarize(args):
         if int(results.get("slices", 0)) != args.slices:
             failures.append(f"{session} found {results.get('slices', 0)} slice instances, not {args.slices}")
 
+        # Clock skew of the paths across a slice boundary, worst five by size
+        endpoints = int(results.get("crossing_endpoints", 0))
+        lines.append(f"crossing_endpoints_{mode}_{corner} {endpoints}")
+        if endpoints:
+            for stat in ("max", "min", "setup_check_min"):
+                lines.append(f"crossing_skew_{stat}_ps_{mode}_{corner} {results[f'crossing_skew_{stat}_ps']}")
+            skew_file = out / session / "crossing_skew.txt"
+            rows = [row.split() for row in skew_file.read_text().splitlines() if not row.startswith("#")]
+            for rank, row in enumerate(rows[:5], 1):
+                lines.append(f"crossing_skew_worst_{mode}_{corner} {rank} {row[0]} {row[3]} {row[5]}")
+        else:
+            failures.append(f"no crossing endpoint in {mode} at {corner}")
+
         crossing_file = out / session / "crossing.txt"
         if crossing_file.is_file():
             crossing_rows += [f"{mode} {corner} {row}" for row in crossing_file.read_text().splitlines()]

@@ -163,6 +163,72 @@ foreach {check delay} {setup max hold min} {
 }
 close $crossing
 
+# Clock skew across the slice boundary, on one worst setup path per endpoint. Both clock
+# arrivals are taken at the late derate, so that the tree that the two registers share
+# cancels. The setup check's own clock term (early capture plus the reconvergence credit,
+# less the late launch) is listed beside it.
+set skew_start [clock milliseconds]
+set functional {}
+foreach pin $boundary {
+  if {![string match */scan_* [get_full_name $pin]]} {
+    lappend functional $pin
+  }
+}
+result crossing_skew_pins [llength $functional]
+
+# Clock pin of the register or macro that launches a startpoint
+proc launching_clock_pin {pin} {
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $candidate is_clock] && ![catch {get_timing_edges -from $candidate -to $pin} edges]
+        && [llength $edges]} {
+      return $candidate
+    }
+  }
+  error "no clock pin of [get_full_name [get_cells -of_objects $pin]] launches [get_full_name $pin]"
+}
+
+set ends [find_timing_paths -through $functional -path_delay max -sort_by_slack \
+  -group_path_count 1000000 -endpoint_path_count 1]
+set rows {}
+set starts [dict create]
+foreach end $ends {
+  set from [get_property $end startpoint]
+  set to [get_property $end endpoint]
+  if {[string first / [get_full_name $from]] < 0 || [string first / [get_full_name $to]] < 0} {
+    continue
+  }
+  set launch [launching_clock_pin $from]
+  set capture [get_property $end endpoint_clock_pin]
+  set launch_late [get_property $launch arrival_max_rise]
+  set skew [expr {[get_property $capture arrival_max_rise] - $launch_late}]
+
+  # The path end gives its times in seconds
+  set check_term [expr {1e12 * ([$end target_clk_delay] + [$end check_crpr]) - $launch_late}]
+  set launch_name [get_full_name $launch]
+  set capture_name [get_full_name $capture]
+  dict set starts $launch_name 1
+  lappend rows [list $skew $check_term [region_of $launch_name] $launch_name [region_of $capture_name] $capture_name]
+}
+
+# Listing by size of the skew, either sign
+set ranked [lsort -real -decreasing -index 0 [lmap row $rows {list [expr {abs([lindex $row 0])}] {*}$row}]]
+set listing [open $out/crossing_skew.txt w]
+puts $listing "# skew_ps setup_check_ps launch_region launch_clock_pin capture_region capture_clock_pin"
+foreach row $ranked {
+  puts $listing [format "%7.1f %7.1f %-8s %-60s %-8s %s" {*}[lrange $row 1 end]]
+}
+close $listing
+result crossing_endpoints [llength $rows]
+result crossing_startpoints [dict size $starts]
+if {[llength $rows]} {
+  set skews [lmap row $rows {lindex $row 0}]
+  set terms [lmap row $rows {lindex $row 1}]
+  result crossing_skew_max_ps [format %.1f [tcl::mathfunc::max {*}$skews]]
+  result crossing_skew_min_ps [format %.1f [tcl::mathfunc::min {*}$skews]]
+  result crossing_skew_setup_check_min_ps [format %.1f [tcl::mathfunc::min {*}$terms]]
+}
+result crossing_skew_ms [expr {[clock milliseconds] - $skew_start}]
+
 # Worst slack of the paths inside each slice, to compare with the slice timed alone
 foreach slice $slices {
   set cells [get_cells $slice/*]

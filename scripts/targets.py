@@ -31,6 +31,10 @@ CHANNEL_LIMIT = "<=%.0f" % floorplan.CHANNEL_MAX_UM
 ASPECT_LIMIT = "%.1f..%.1f" % floorplan.ASPECT_RANGE
 M7_LIMIT = ">=%.1f" % (100 * floorplan.M7_RESERVED_SHARE)
 
+# Crossing skew is judged in the main mode at both corners
+CROSSING_MODE = "func"
+CROSSING_CORNERS = ("ss", "ff")
+
 # Insertion delay of a level's registers in the flat-timing summary
 FLAT_LATENCY = re.compile(r"latency_(top|u_slice\d+)_(min|max|mean)_(\w+?)_ps$")
 
@@ -385,19 +389,65 @@ def flat_latencies(figures, path):
     return latencies
 
 
+def crossing_skews(figures, path):
+    """Skew range (max, min) and endpoint count of the crossing paths by corner, in the main mode."""
+    skews = {}
+    for corner in CROSSING_CORNERS:
+        suffix = "%s_%s" % (CROSSING_MODE, corner)
+        keys = ["crossing_endpoints_" + suffix, "crossing_skew_max_ps_" + suffix, "crossing_skew_min_ps_" + suffix]
+        missing = [key for key in keys if key not in figures]
+        if missing:
+            raise InputError("%s lacks %s" % (path, " ".join(missing)))
+        if figures[keys[0]] < 1:
+            raise InputError("%s has no crossing endpoint in %s at %s" % (path, CROSSING_MODE, corner))
+        skews[corner] = (figures[keys[1]], figures[keys[2]], int(figures[keys[0]]))
+    return skews
+
+
+def worst_crossing(path, corner):
+    """Launch and capture clock pins of the first-ranked crossing path, if the summary lists it."""
+    name = "crossing_skew_worst_%s_%s" % (CROSSING_MODE, corner)
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 5 and words[0] == name and words[1] == "1":
+                return words[3], words[4]
+    return None
+
+
 def check_flat(results, path):
     limit = "<=%.0f" % CLOCK_SKEW_MAX_PS
     names = ("flat_clock_skew_ps", "flat_insertion_offset_ps")
     try:
         figures = read_summary(path)
-        latencies = flat_latencies(figures, path)
     except InputError as error:
         for name in names:
             results.missing(name, limit, error)
         return
 
-    # Skew across the levels is taken over every pair of a top register and a slice
-    # register, because the summary does not single out the registers at the slice ports.
+    # Skew of the paths that cross a slice boundary, either sign, at both corners
+    try:
+        skews = crossing_skews(figures, path)
+    except InputError as error:
+        results.missing(names[0], limit, error)
+    else:
+        skew, corner = max((max(abs(high), abs(low)), corner) for corner, (high, low, _) in skews.items())
+        ranges = ", ".join("%.1f to %.1f ps over %d endpoints at %s" % (low, high, count, where)
+                           for where, (high, low, count) in sorted(skews.items()))
+        detail = "%s %s" % (CROSSING_MODE, ranges)
+        worst = worst_crossing(path, corner)
+        if worst:
+            detail += ", worst at %s from %s to %s" % ((corner,) + worst)
+        results.target(names[0], "%.1f" % skew, limit, skew <= CLOCK_SKEW_MAX_PS, detail)
+
+    try:
+        latencies = flat_latencies(figures, path)
+    except InputError as error:
+        results.missing(names[1], limit, error)
+        return
+
+    # Any top register against any register of a slice, whether a path joins them or not.
+    # This bounds the crossing skew from above and is not judged.
     pairs = []
     offsets = []
     for corner, regions in sorted(latencies.items()):
@@ -407,12 +457,12 @@ def check_flat(results, path):
                 continue
             pairs.append((max(top["max"] - stats["min"], stats["max"] - top["min"]), corner, region))
             offsets.append((abs(stats["mean"] - top["mean"]), corner, region))
-    skew, corner, region = max(pairs)
+    spread, corner, region = max(pairs)
     top = latencies[corner]["top"]
     stats = latencies[corner][region]
-    results.target(names[0], "%.1f" % skew, limit, skew <= CLOCK_SKEW_MAX_PS,
-                   "%s at %s: top registers %.1f to %.1f ps, slice registers %.1f to %.1f ps"
-                   % (region, corner, top["min"], top["max"], stats["min"], stats["max"]))
+    results.emit("INFO flat_clock_skew_all_pairs_ps %.1f %s at %s: top registers %.1f to %.1f ps, "
+                 "slice registers %.1f to %.1f ps"
+                 % (spread, region, corner, top["min"], top["max"], stats["min"], stats["max"]))
     offset, corner, region = max(offsets)
     results.target(names[1], "%.1f" % offset, limit, offset <= CLOCK_SKEW_MAX_PS,
                    "%s at %s: mean insertion %.1f ps against the top's %.1f ps"

@@ -252,45 +252,88 @@ def test_m7_fails_without_tracks(tmp_path):
 def run_flat(path):
     results = targets.Results()
     targets.check_flat(results, str(path))
-    return verdicts(results)
+    return verdicts(results), results.lines
 
 
 def test_flat_skew_and_insertion_pass():
-    found = run_flat(CASES / "flat_summary.txt")
-    # At ss the latest slice register is at 393 ps and the earliest top register at 330 ps
-    assert found["flat_clock_skew_ps"] == ("63.0", "<=80", "PASS")
+    found, lines = run_flat(CASES / "flat_summary.txt")
+    # The largest crossing skew is -47.5 ps at ss, and the top's mean is 9 ps off slice 0's at ff
+    assert found["flat_clock_skew_ps"] == ("47.5", "<=80", "PASS")
     assert found["flat_insertion_offset_ps"] == ("9.0", "<=80", "PASS")
+    assert any("worst at ss from u_pick1.probe_tuple[83]$_DFF_P_/CLK" in line for line in lines)
+    # At ss the latest slice register is at 393 ps and the earliest top register at 330 ps
+    assert any(line.startswith("INFO flat_clock_skew_all_pairs_ps 63.0 ") for line in lines)
 
 
-def test_flat_skew_fails_past_the_budget(tmp_path):
-    path = variant(tmp_path, "flat_summary.txt", "latency_u_slice2_min_ff_ps 190.0", "latency_u_slice2_min_ff_ps 150.0")
-    found = run_flat(path)
-    assert found["flat_clock_skew_ps"] == ("90.0", "<=80", "FAIL")
+def test_flat_skew_fails_on_an_early_capture(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "crossing_skew_min_ps_func_ff -21.0", "crossing_skew_min_ps_func_ff -85.0")
+    found, _ = run_flat(path)
+    assert found["flat_clock_skew_ps"] == ("85.0", "<=80", "FAIL")
     assert found["flat_insertion_offset_ps"][2] == "PASS"
+
+
+def test_flat_skew_fails_on_a_late_capture(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "crossing_skew_max_ps_func_ss 31.0", "crossing_skew_max_ps_func_ss 80.5")
+    assert run_flat(path)[0]["flat_clock_skew_ps"] == ("80.5", "<=80", "FAIL")
+
+
+def test_flat_skew_judges_the_functional_mode_only(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "crossing_skew_min_ps_shift_ss -47.5", "crossing_skew_min_ps_shift_ss -95.0")
+    assert run_flat(path)[0]["flat_clock_skew_ps"] == ("47.5", "<=80", "PASS")
+
+
+def test_flat_all_pairs_spread_is_not_judged(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "latency_u_slice2_min_ff_ps 190.0", "latency_u_slice2_min_ff_ps 150.0")
+    found, lines = run_flat(path)
+    assert found["flat_clock_skew_ps"] == ("47.5", "<=80", "PASS")
+    assert any(line.startswith("INFO flat_clock_skew_all_pairs_ps 90.0 u_slice2 at ff") for line in lines)
+
+
+def test_flat_skew_fails_without_a_crossing_line(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "crossing_skew_min_ps_func_ff -21.0\n", "")
+    found, lines = run_flat(path)
+    assert found["flat_clock_skew_ps"] == ("missing", "<=80", "FAIL")
+    assert any("crossing_skew_min_ps_func_ff" in line for line in lines)
+    assert found["flat_insertion_offset_ps"][2] == "PASS"
+
+
+def test_flat_skew_fails_without_a_corner(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "crossing_endpoints_func_ff 1468\n", "")
+    assert run_flat(path)[0]["flat_clock_skew_ps"] == ("missing", "<=80", "FAIL")
+
+
+def test_flat_skew_fails_without_crossing_endpoints(tmp_path):
+    path = variant(tmp_path, "flat_summary.txt", "crossing_endpoints_func_ss 1468", "crossing_endpoints_func_ss 0")
+    assert run_flat(path)[0]["flat_clock_skew_ps"] == ("missing", "<=80", "FAIL")
 
 
 def test_flat_insertion_fails_past_the_budget(tmp_path):
     path = variant(tmp_path, "flat_summary.txt", "latency_u_slice1_mean_ss_ps 363.0", "latency_u_slice1_mean_ss_ps 450.0")
     edit(path, "latency_u_slice1_max_ss_ps 391.0", "latency_u_slice1_max_ss_ps 470.0")
-    found = run_flat(path)
+    found, _ = run_flat(path)
     assert found["flat_insertion_offset_ps"] == ("90.0", "<=80", "FAIL")
+    assert found["flat_clock_skew_ps"][2] == "PASS"
 
 
 def test_flat_fails_on_a_missing_summary(tmp_path):
-    found = run_flat(tmp_path / "summary.txt")
+    found, _ = run_flat(tmp_path / "summary.txt")
     assert found["flat_clock_skew_ps"] == ("missing", "<=80", "FAIL")
     assert found["flat_insertion_offset_ps"] == ("missing", "<=80", "FAIL")
 
 
-def test_flat_fails_without_a_slice_figure(tmp_path):
+def test_flat_insertion_fails_without_a_slice_figure(tmp_path):
     path = variant(tmp_path, "flat_summary.txt", "latency_u_slice3_mean_ff_ps 210.0\n", "")
-    assert run_flat(path)["flat_clock_skew_ps"][2] == "FAIL"
+    found, _ = run_flat(path)
+    assert found["flat_insertion_offset_ps"] == ("missing", "<=80", "FAIL")
+    assert found["flat_clock_skew_ps"][2] == "PASS"
 
 
-def test_flat_fails_on_a_summary_without_latencies(tmp_path):
+def test_flat_fails_on_a_summary_without_figures(tmp_path):
     path = tmp_path / "summary.txt"
     path.write_text("setup_wns_func_ss_ps 25.5\nverdict FLAT PASS\n")
-    assert run_flat(path)["flat_clock_skew_ps"][2] == "FAIL"
+    found, _ = run_flat(path)
+    assert found["flat_clock_skew_ps"][2] == "FAIL"
+    assert found["flat_insertion_offset_ps"][2] == "FAIL"
 
 
 # Probe latency

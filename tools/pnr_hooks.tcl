@@ -8,3 +8,9 @@ proc hook_loaded {} {
     set_signoff_parts -noise_cures 0
   }
 }
+
+# Extraction, repair and incremental routing on a routed database, in one command of the
+# router's own
+proc hook_repair_routed {hold_margin rules} {
+  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+}

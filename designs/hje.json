@@ -41,7 +41,8 @@
       "+test=seed",
       "+test=late_punct",
       "+test=gap",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=gap_own_head"
     ]
   },
   "spec": "doc/specification.rst",

@@ -226,7 +226,11 @@ in the same form.
        |2^30| and 3·|2^30|. The stage never sees a true step back of more
        than |2^30| or a lead of more than |2^31|, so the test is exact, and
        the specification's soundness argument now shows both bounds.
-       Still open: the mirrored case, R climbing |2^31| past its own stalled
-       head while S is held, hangs the engine (probe ``gap_own_head``, not
-       yet diagnosed).
-     - ``gap``; ``gap_own_head`` fails
+       The mirrored case, R climbing past its own stalled head while S is
+       held only by the S ingest's hold against the R queue heads, first hung
+       the engine. Its S stream stepped from one beat to the next by more than
+       |2^30|, which the stream rules forbid, and the two ingests then held
+       each other's beats. With an S punctuation added to keep every step
+       within |2^30| it passes, and it catches the mutant that holds the S
+       head hold at 0.
+     - ``gap``, ``gap_own_head``

@@ -568,17 +568,22 @@ module hje_tb;
     for (int i = 0; i < WAYS + 2; i++) plan_tuple(1, at + WAYS + 2 + i, key_list[i]);
   endfunction
 
-  // Five keys for every slice and bucket, on both streams, so that every bucket of every
-  // table fills, wraps and overwrites once. Odd buckets take S first, so that each table
-  // is also read after it wrapped.
+  // One key more than there are ways for every slice and bucket, on both streams, so that
+  // every bucket of every table fills, wraps and overwrites once. The second stream then
+  // reads the first stream's table, and one more tuple of the first stream reads the
+  // second stream's table. It matches the entry in the last way, which is valid only while
+  // the bucket is full. Odd buckets take S first.
   logic [63:0] bucket_keys [SLICES * BUCKETS][$];
 
   function automatic void plan_sweep(logic [31:0] at, bit same_keys = 0);
     logic [63:0] key;
     logic [9:0] bin;
+    bit first;
     int filled;
     int count;
+    int stride;
     count = WAYS + 1;
+    stride = 2 * count + 1;
     if (!same_keys) for (int i = 0; i < SLICES * BUCKETS; i++) bucket_keys[i].delete();
     filled = same_keys ? SLICES * BUCKETS : 0;
     while (filled < SLICES * BUCKETS) begin
@@ -590,10 +595,12 @@ module hje_tb;
       end
     end
     for (int i = 0; i < SLICES * BUCKETS; i++) begin
+      first = i[2];
       for (int j = 0; j < count; j++) begin
-        plan_tuple(i[0], at + 32'(2 * count * i + j), bucket_keys[i][j]);
-        plan_tuple(!i[0], at + 32'(2 * count * i + count + j), bucket_keys[i][j]);
+        plan_tuple(first, at + 32'(stride * i + j), bucket_keys[i][j]);
+        plan_tuple(!first, at + 32'(stride * i + count + j), bucket_keys[i][j]);
       end
+      plan_tuple(first, at + 32'(stride * i + 2 * count), bucket_keys[i][WAYS - 1]);
     end
   endfunction
 
@@ -776,7 +783,7 @@ module hje_tb;
     if (figure != "") wait (measure_done);
   endtask
 
-  // Result port held up under probes of four matches each
+  // Result port held up under probes that match every way
   task automatic test_backpressure();
     logic [31:0] base;
     logic [63:0] key;
@@ -802,14 +809,14 @@ module hje_tb;
     finish_phase("latency", core_window, core_window);
     base += 16;
 
-    // Four entries and then four-match probes, spread over the slices
+    // A full bucket and then probes that match every way, spread over the slices
     ready_mode = READY_STALLS;
     stall_left = 400;
     for (int group = 0; group < 24; group++) plan_fan(32'(group * 12), WAYS, 2, group[0], random.next64());
     base = plan_send(base);
     finish_phase("four-match probes", core_window, core_window, 60000);
 
-    // A long run of four-match probes into one slice
+    // A long run of such probes into one slice
     key = random.next64();
     while (slice_of(key, core_seed) != 1) key = random.next64();
     stall_left = 300;
@@ -829,7 +836,7 @@ module hje_tb;
     plan_sweep(0);
     sweep_base = base;
     base = plan_send(base);
-    finish_phase("every bucket overwritten", core_window, core_window, 60000);
+    finish_phase("every bucket overwritten", core_window, core_window, 15000);
     check_board_counters("backpressure");
 
     // The same keys at nearly the same timestamps after a core reset, which must have
@@ -838,7 +845,7 @@ module hje_tb;
     wait_config("core reset after the bucket sweep");
     plan_sweep(0, 1);
     void'(plan_send(sweep_base + 1));
-    finish_phase("every bucket again after a core reset", core_window, core_window, 60000);
+    finish_phase("every bucket again after a core reset", core_window, core_window, 15000);
     ready_mode = READY_ALWAYS;
     check_board_counters("bucket sweep after a core reset");
   endtask
@@ -961,10 +968,10 @@ module hje_tb;
 
   endtask
 
-  // A probe outside the sign-off runs, and a listed miss: R climbs 2^31 past its own head
-  // stalled in slice 0 while no S tuple waits anywhere, so only the head hold of the S
-  // ingest keeps S's beats back. On the current RTL the run hangs with R's head at the
-  // S watermark plus one and beats left untaken; run it with +test=gap_own_head.
+  // Slice 0 is stalled with R probes and an R tuple behind them, R climbs through
+  // punctuation while no S tuple waits, so only the S ingest's head hold keeps S's beats
+  // back. The S punctuation at head_ts + 1 keeps every step of S within 2^30, as the
+  // stream rules ask.
   task automatic test_gap_own_head();
     logic [31:0] base;
     logic [31:0] head_ts;
@@ -985,6 +992,7 @@ module hje_tb;
     base = plan_send(base, 0);
     head_ts = base + 100;
     void'(feed_push(0, 0, head_ts, key_head));
+    void'(feed_push(1, 1, head_ts + 1, 0));
     void'(feed_push(0, 1, head_ts + 32'h4000_0000, 0));
     void'(feed_push(1, 1, head_ts + 32'h4000_0000, 0));
     void'(feed_push(0, 1, head_ts + 32'h8000_0000, 0));

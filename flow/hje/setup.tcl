@@ -71,6 +71,12 @@ set macro_clock_levels 2
 
 # Hold, in ps
 set hold_margin 4
+# Flat timing of the engine takes the port budgets' reference from all registers, the
+# slices' included, which sit earlier in the tree than the top's. At FF that put the
+# reference 8.4 ps earlier than the top's own analysis does, and a scan input missed hold
+# by 2.7 ps. The ECO therefore repairs hold on the core clock's inputs with this margin.
+set port_hold_margin 10
+set port_hold_inputs {s_axis_* m_axis_res_* scan_in[20:1]}
 set hold_drive_cell BUFx6f_ASAP7_75t_L
 set hold_pad_cell HB4xp67_ASAP7_75t_L
 

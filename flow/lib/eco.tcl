@@ -9,12 +9,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use_cells
 unset_dont_use {HB*}
 
+# Inputs that a level's setup names get a deeper hold margin (flow/hje/setup.tcl says why)
+if {[info exists port_hold_margin]} {
+  set ports [get_ports -filter "direction == input" $port_hold_inputs]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $ports
+}
+
 # The estimates of the earlier stages read hold at the tables up to 25 ps better than
-# extraction does, so hold is closed here on extracted wires.
+# extraction does, so hold is closed here on extracted wires. The round of extraction,
+# repair and incremental routing on a routed database comes from the tool layer.
 set reports [stage_dir eco]
 file mkdir $reports
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+if {![llength [info commands ::hook_repair_routed]]} {
+  error "the tool layer gives no repair of a routed database (hook_repair_routed)"
+}
+hook_repair_routed $hold_margin $platform_dir/rcx_patterns.rules
 check_antennas -report_file $reports/antenna.rpt
 
 # Fill cells carry only the rails, so they go in after routing without new spacing faults.

@@ -9,7 +9,7 @@ SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed test test-model bench-top bench-slice \
-  mutants mutants-top mutants-slice check-placed-slice \
+  mutants mutants-top mutants-slice coverage coverage-top coverage-slice check-placed-slice \
   check-floorplan-slice early-slice early-top ci signoff FORCE
 
 all: synth-slice synth-top
@@ -110,6 +110,16 @@ bench-slice:
 
 mutants: mutants-top mutants-slice
 
+# Coverage of the RTL by the bench at both levels, in CI since the RTL freeze
+coverage: coverage-top coverage-slice
+
+coverage-top:
+	$(SIGNOFF) signoff/hje.toml --only coverage --out $(BUILD)/signoff_coverage/hje
+
+coverage-slice:
+	$(SIGNOFF) signoff/hje_slice.toml --only coverage --out $(BUILD)/signoff_coverage/hje_slice
+
+
 mutants-top:
 	$(SIGNOFF) signoff/hje.toml --only mutants --out $(BUILD)/signoff_mutants/hje
 
@@ -137,7 +147,7 @@ early-top: $(TOP_SYNTH)/netlist.v
 check-floorplan-slice: $(SLICE_PLACED).def
 	python3 scripts/check_floorplan.py --level hje_slice --def $< --lef $(CELL_LEFS) $(RAM_LEF)
 
-ci: test mutants synth-slice synth-top check-placed-slice equiv-slice-placed early-slice early-top check-floorplan-slice
+ci: test mutants coverage synth-slice synth-top check-placed-slice equiv-slice-placed early-slice early-top check-floorplan-slice
 
 # Whole sign-off from a clean checkout: the slice to its final layout and views, the top on
 # those views, then both sign-off runs and the project's own checks. The stages run one
@@ -170,6 +180,7 @@ signoff:
 	$(call judge,scan-shift-slice,$(MAKE) scan-shift-slice SCAN_STAGE=final)
 	$(call judge,scan-shift-top,$(MAKE) scan-shift-top SCAN_STAGE=final)
 	$(call judge,flat-timing,$(MAKE) flat-timing)
+	$(call judge,probe-latency,$(MAKE) probe-latency)
 	$(call judge,targets,$(MAKE) targets)
 	@echo "verdicts in $(VERDICTS)/all.txt"
 	@! grep -q ': FAIL' $(VERDICTS)/all.txt
@@ -285,4 +296,30 @@ targets:
 	python3 scripts/targets.py --slice-signoff $(TARGETS_SLICE_SIGNOFF) --top-signoff $(TARGETS_TOP_SIGNOFF) \
 	  --slice-def $(TARGETS_SLICE_DEF) --slice-lef $(KIT_LEFS) $(RAM_LEF) \
 	  --top-def $(TARGETS_TOP_DEF) --top-lef $(KIT_LEFS) $(REGFILE_LEF) $(SLICE_ABSTRACT)/hje_slice.lef \
-	  --flat $(TARGETS_FLAT) --out $(TARGETS)/targets.txt
+	  --flat $(TARGETS_FLAT) --latency-log $(LATENCY_LOG) --out $(TARGETS)/targets.txt
+
+# Probe latency, from the pop in a pick to the first record at its slice port, in a short
+# simulation of the top RTL with one probe for each slice. The targets check reads its log.
+# To see it fail, copy rtl/ into build/latency/late/rtl/, delay probe_valid, probe_stream,
+# probe_tuple and probe_bucket by two more flops ahead of the input register in the copy's
+# hje_slice.sv, and run make probe-latency LATENCY_RTL=build/latency/late/rtl
+# LATENCY=build/latency/late, so that the real log stays. The bench then measures 9 cycles
+# and prints LATENCY FAIL. The slice's issue_from_input_register assertion fires as well,
+# and with that assertion taken out of the copy the bench alone still fails the run.
+.PHONY: probe-latency
+
+LATENCY ?= $(BUILD)/latency
+LATENCY_RTL ?= rtl
+LATENCY_LOG = $(LATENCY)/probe_latency.log
+
+probe-latency: SIM_THREADS = 2
+probe-latency:
+	python3 scripts/reset_check.py --design designs/hje.json --rtl $(LATENCY_RTL) \
+	  --bench tb/hje_latency_tb.sv --out $(LATENCY)
+	@$(SIM_CAPPED) -f $(LATENCY)/files.f --top hje_latency_tb --seed 1 > $(LATENCY_LOG) 2>&1; \
+	  status=$$?; \
+	  grep -E '^(latency|FIGURE|LATENCY)' $(LATENCY_LOG); \
+	  if [ $$status -ne 0 ] || ! grep -q '^LATENCY PASS' $(LATENCY_LOG); then \
+	    echo "probe latency failed, see $(LATENCY_LOG)"; \
+	    exit 1; \
+	  fi

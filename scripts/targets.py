@@ -471,20 +471,48 @@ def check_flat(results, path):
 
 # Probe latency
 
-def check_latency(results, signoff_dir):
-    name = "probe_latency_cycles"
+LATENCY_FIGURE = re.compile(r"^FIGURE probe_pop_to_record_cycles (\d+)\s*$", re.M)
+LATENCY_VERDICT = re.compile(r"^LATENCY (PASS|FAIL)\s*$", re.M)
+PORT_LATENCY_FIGURE = re.compile(r"^FIGURE probe_latency_cycles (\d+)\s*$", re.M)
+
+
+def check_latency(results, latency_log, signoff_dir):
+    name = "probe_pop_to_record_cycles"
     limit = "<=%d" % PROBE_LATENCY_MAX_CYCLES
-    values = []
-    pattern = re.compile(r"^FIGURE probe_latency_cycles (\d+)\s*$", re.M)
+    try:
+        with open(latency_log, errors="replace") as handle:
+            text = handle.read()
+    except OSError as error:
+        results.missing(name, limit, "no probe latency log at %s (%s), so make probe-latency must run first"
+                        % (latency_log, error.strerror))
+    else:
+        values = [int(value) for value in LATENCY_FIGURE.findall(text)]
+        verdicts = LATENCY_VERDICT.findall(text)
+        if not values:
+            results.missing(name, limit, "no FIGURE probe_pop_to_record_cycles in %s" % latency_log)
+        elif verdicts != ["PASS"]:
+            # The bench also fails on a wrong or missing record and on contention
+            found = " and ".join("LATENCY " + verdict for verdict in verdicts) or "no verdict"
+            results.target(name, max(values), limit, False, "%s has %s instead of one LATENCY PASS"
+                           % (latency_log, found))
+        else:
+            value = max(values)
+            results.target(name, value, limit, value <= PROBE_LATENCY_MAX_CYCLES,
+                           "worst slice, from %s" % latency_log)
+
+    # The sign-off bench counts from the ingest port to the result port, which the target
+    # does not cover, so its figure is shown and not judged.
+    figures = []
     for log in sorted(glob.glob(os.path.join(signoff_dir, "bench", "*.log"))):
         with open(log, errors="replace") as handle:
-            values.extend((int(value), os.path.basename(log)) for value in pattern.findall(handle.read()))
-    if not values:
-        results.missing(name, limit, "no FIGURE probe_latency_cycles in %s/bench/*.log" % signoff_dir)
-        return
-    value, log = max(values)
-    results.target(name, value, limit, value <= PROBE_LATENCY_MAX_CYCLES,
-                   "worst of %d figures, from %s" % (len(values), log))
+            figures.extend((int(value), os.path.basename(log)) for value in PORT_LATENCY_FIGURE.findall(handle.read()))
+    if figures:
+        value, log = max(figures)
+        results.emit("INFO probe_port_to_port_cycles %d from ingest acceptance to the result port, "
+                     "not judged, from %s" % (value, log))
+    else:
+        results.emit("INFO probe_port_to_port_cycles missing, no FIGURE probe_latency_cycles in %s/bench/*.log"
+                     % signoff_dir)
 
 
 def main(argv=None):
@@ -498,6 +526,8 @@ def main(argv=None):
     parser.add_argument("--slice-settings", default="flow/hje_slice/setup.tcl")
     parser.add_argument("--top-settings", default="flow/hje/setup.tcl")
     parser.add_argument("--flat", required=True, help="the flat-timing summary")
+    parser.add_argument("--latency-log", default="build/latency/probe_latency.log",
+                        help="the log of make probe-latency")
     parser.add_argument("--out", help="also write the lines to this file")
     args = parser.parse_args(argv)
 
@@ -523,7 +553,7 @@ def main(argv=None):
         check_engine(results, layout, args.top_def)
 
     check_flat(results, args.flat)
-    check_latency(results, args.top_signoff)
+    check_latency(results, args.latency_log, args.top_signoff)
 
     results.emit("%d targets failed" % results.failures if results.failures else "all targets passed")
     if args.out:

@@ -338,26 +338,69 @@ def test_flat_fails_on_a_summary_without_figures(tmp_path):
 
 # Probe latency
 
-def run_latency(signoff_dir):
+def run_latency(log, signoff_dir=CASES / "signoff_top"):
     results = targets.Results()
-    targets.check_latency(results, str(signoff_dir))
-    return verdicts(results)
+    targets.check_latency(results, str(log), str(signoff_dir))
+    return verdicts(results), results.lines
+
+
+def latency_log(tmp_path, figure, verdict):
+    return variant(tmp_path, "probe_latency.log", "FIGURE probe_pop_to_record_cycles 7\nLATENCY PASS\n",
+                   figure + verdict)
 
 
 def test_probe_latency_passes():
-    assert run_latency(CASES / "signoff_top")["probe_latency_cycles"] == ("7", "<=8", "PASS")
+    found, _ = run_latency(CASES / "probe_latency.log")
+    assert found["probe_pop_to_record_cycles"] == ("7", "<=8", "PASS")
+
+
+def test_port_to_port_figure_is_shown_and_not_judged():
+    # The sign-off bench's 15 cycles from ingest to the result port pass the target
+    found, lines = run_latency(CASES / "probe_latency.log")
+    assert found["probe_pop_to_record_cycles"][2] == "PASS"
+    assert "probe_latency_cycles" not in found
+    assert any(line.startswith("INFO probe_port_to_port_cycles 15 ") for line in lines)
+
+
+def test_port_to_port_figure_may_be_missing(tmp_path):
+    found, lines = run_latency(CASES / "probe_latency.log", tmp_path)
+    assert found["probe_pop_to_record_cycles"][2] == "PASS"
+    assert any(line.startswith("INFO probe_port_to_port_cycles missing") for line in lines)
 
 
 def test_probe_latency_fails_past_8_cycles(tmp_path):
-    top = copy_case(tmp_path, "signoff_top")
-    (top / "bench" / "run.test=latency.log").write_text("FIGURE probe_latency_cycles 9\n")
-    assert run_latency(top)["probe_latency_cycles"] == ("9", "<=8", "FAIL")
+    path = latency_log(tmp_path, "FIGURE probe_pop_to_record_cycles 9\n", "LATENCY FAIL\n")
+    assert run_latency(path)[0]["probe_pop_to_record_cycles"] == ("9", "<=8", "FAIL")
+
+
+def test_probe_latency_judges_the_figure_and_not_the_verdict_alone(tmp_path):
+    path = latency_log(tmp_path, "FIGURE probe_pop_to_record_cycles 9\n", "LATENCY PASS\n")
+    assert run_latency(path)[0]["probe_pop_to_record_cycles"] == ("9", "<=8", "FAIL")
+
+
+def test_probe_latency_fails_on_a_failed_bench(tmp_path):
+    # A wrong record or contention fails the bench while the figure itself is in range
+    path = latency_log(tmp_path, "FIGURE probe_pop_to_record_cycles 7\n", "LATENCY FAIL\n")
+    found, lines = run_latency(path)
+    assert found["probe_pop_to_record_cycles"] == ("7", "<=8", "FAIL")
+    assert any("LATENCY FAIL instead of one LATENCY PASS" in line for line in lines)
+
+
+def test_probe_latency_fails_without_a_verdict(tmp_path):
+    path = latency_log(tmp_path, "FIGURE probe_pop_to_record_cycles 7\n", "")
+    assert run_latency(path)[0]["probe_pop_to_record_cycles"] == ("7", "<=8", "FAIL")
 
 
 def test_probe_latency_fails_without_the_figure(tmp_path):
-    top = copy_case(tmp_path, "signoff_top")
-    (top / "bench" / "run.test=backpressure.log").unlink()
-    assert run_latency(top)["probe_latency_cycles"] == ("missing", "<=8", "FAIL")
+    # A slice that sends no record gives no figure
+    path = latency_log(tmp_path, "latency: FAIL a slice gave no latency figure\n", "LATENCY FAIL\n")
+    assert run_latency(path)[0]["probe_pop_to_record_cycles"] == ("missing", "<=8", "FAIL")
+
+
+def test_probe_latency_fails_on_a_missing_log(tmp_path):
+    found, lines = run_latency(tmp_path / "probe_latency.log")
+    assert found["probe_pop_to_record_cycles"] == ("missing", "<=8", "FAIL")
+    assert any("make probe-latency must run first" in line for line in lines)
 
 
 # Whole script
@@ -373,6 +416,7 @@ def arguments(**changes):
         "--slice-settings": CASES / "slice_settings.tcl",
         "--top-settings": CASES / "top_settings.tcl",
         "--flat": CASES / "flat_summary.txt",
+        "--latency-log": CASES / "probe_latency.log",
     }
     values.update(changes)
     return [str(item) for pair in values.items() for item in pair]
@@ -394,3 +438,11 @@ def test_main_fails_on_a_missing_layout(tmp_path, capsys):
     assert "TARGET engine_aspect missing 1.0..1.3 FAIL" in output
     assert "TARGET m7_reserved_pct missing >=33.3 FAIL" in output
     assert "4 targets failed" in output
+
+
+def test_main_fails_on_a_missing_latency_log(tmp_path, capsys):
+    status = targets.main(arguments(**{"--latency-log": tmp_path / "probe_latency.log"}))
+    output = capsys.readouterr().out
+    assert status == 1
+    assert "TARGET probe_pop_to_record_cycles missing <=8 FAIL" in output
+    assert "1 targets failed" in output

@@ -118,3 +118,21 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 11
      - 0
      - 110,108
+   * - Top whole sign-off on run 8 (``top-signoff.rst``)
+     - hje
+     - GDS, whole sign-off
+     - +40.6
+     - 0
+     - +4.1
+     - 11
+     - 0
+     - 110,108
+   * - Top port hold ECO, run 9, whole sign-off (``top-signoff.rst``)
+     - hje
+     - GDS, SIGNOFF PASS
+     - +40.4
+     - 0
+     - +7.5
+     - 11
+     - 0
+     - 110,108

@@ -459,7 +459,8 @@ class Checker:
         lx, ly, ux, uy = self.design.die
         stripes = sorted(box for kind, box in self.design.blockages
                          if kind == "M7" and box[1] <= ly + 0.01 and box[3] >= uy - 0.01)
-        widths = {round(box[2] - box[0], 3) for box in stripes}
+        # The last stripe may be cut short by the east edge
+        widths = {round(box[2] - box[0], 3) for box in stripes if box[2] < ux - 0.001}
         pitches = {round(b[0] - a[0], 3) for a, b in zip(stripes, stripes[1:])}
         share = sum(box[2] - box[0] for box in stripes) / (ux - lx)
         regular = len(widths) == 1 and len(pitches) == 1

@@ -340,8 +340,8 @@ def check_m7(results, layout, def_path):
     crossed &= reserved
     free = len(reserved) - len(crossed)
 
-    # A third of the tracks, rounded down to a whole track
-    needed = math.floor(len(tracks) * share)
+    # At least a third of the tracks
+    needed = math.ceil(len(tracks) * share)
     results.target(name, "%.2f" % (100 * free / len(tracks)), limit, free >= needed,
                    "%d of %d M7 tracks under %d full-height blockages, %d of them crossed by the "
                    "top's own M7 shapes, %d free tracks needed"

@@ -242,6 +242,12 @@ def test_m7_leaves_out_blockages_short_of_the_full_height(tmp_path):
     assert run_engine(path)[0]["m7_reserved_pct"][2] == "FAIL"
 
 
+def test_m7_fails_a_track_short_of_a_third(tmp_path):
+    # 128 reserved tracks of 386 are 0.67 of a track short of a third
+    path = variant(tmp_path, "top.def", "TRACKS X 16 DO 384 STEP 64 LAYER M7 ;", "TRACKS X 16 DO 386 STEP 64 LAYER M7 ;")
+    assert run_engine(path)[0]["m7_reserved_pct"] == ("33.16", ">=33.3", "FAIL")
+
+
 def test_m7_fails_without_tracks(tmp_path):
     path = variant(tmp_path, "top.def", "TRACKS X 16 DO 384 STEP 64 LAYER M7 ;\n", "")
     assert run_engine(path)[0]["m7_reserved_pct"] == ("missing", ">=33.3", "FAIL")

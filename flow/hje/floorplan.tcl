@@ -127,8 +127,9 @@ set period [expr {$m7_reservation_period * [$m7 getPitch]}]
 set reserved [expr {$m7_reserved_tracks * [$m7 getPitch]}]
 set top [expr {round($die_uy * $dbu)}]
 set right [expr {round($die_ux * $dbu)}]
-for {set x 0} {$x + $reserved <= $right} {incr x $period} {
-  odb::dbObstruction_create $block $m7 $x 0 [expr {$x + $reserved}] $top
+# The last stripe is cut by the east edge, so that a third of every track count is kept.
+for {set x 0} {$x < $right} {incr x $period} {
+  odb::dbObstruction_create $block $m7 $x 0 [expr {min($x + $reserved, $right)}] $top
 }
 set column [odb::dbObstruction_create $block $m7 [expr {round(($die_ux - $eco_column_width) * $dbu)}] \
   [expr {round($south_y * $dbu)}] $right $top]

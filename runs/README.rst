@@ -136,3 +136,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 11
      - 0
      - 110,108
+   * - Top, east-edge M7 stripe, run 10, whole sign-off (``top-signoff.rst``)
+     - hje
+     - GDS, SIGNOFF PASS
+     - +30.5
+     - 0
+     - +8.8
+     - 17
+     - 0
+     - 110,108

@@ -2,19 +2,19 @@ name,figure,value
 hje,bench_probe_latency_cycles,15
 hje,bench_slice_tuples_per_kcycle,1000
 hje,bench_slice_tuples_random_per_kcycle,947
-hje,cell_area_um2,7988.4
+hje,cell_area_um2,7799.7
 hje,core_area_um2,107256
 hje,die_area_um2,110109
 hje,excepted_endpoints,572
 hje,exceptions,20
-hje,hold_slack_ns,0.007452
+hje,hold_slack_ns,0.008781
 hje,max_delays_ns,10.833
 hje,period_ns,0.833
-hje,power_mw,331.401
-hje,setup_slack_ns,0.040418
+hje,power_mw,331.194
+hje,setup_slack_ns,0.030512
 hje,synth_cells,34196
 hje,timed_endpoints,53742
-hje,wire_length_um,613117
+hje,wire_length_um,608284
 hje_slice,bench_probe_latency_cycles,15
 hje_slice,bench_slice_tuples_per_kcycle,1000
 hje_slice,bench_slice_tuples_random_per_kcycle,947

@@ -141,16 +141,19 @@ Power
 =====
 
 The supply pins (``VDD``, ``VSS``) are on M7. They are straps 0.544 um wide
-in pairs, one pair every 12.288 um across the whole engine, placed in the part
-of the M7 pattern that the reservation leaves free.
+in pairs, one pair every 6.144 um across the whole engine, with three more
+straps over the slices, all in the part of the M7 pattern that the
+reservation leaves free. The straps stop below the ECO's M7 column on the
+east side.
 
 Static IR drop is held within 3% per rail inside the block, measured from its
 M7 pins. The drops of the two levels add, so the 3% is split into 2% inside a
 slice and 1% in the top (14 mV and 7 mV at 0.70 V). Whatever the chip's own
 grid drops before the M7 pins comes on top of that. The analysis counts
-3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeregfile_64x64``,
-88 mW of macros in all, plus the logic at the activity of the sustained
-workload.
+3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeregfile_64x64``
+on top of their views' power, plus the logic at the activity of the sustained
+workload. The engine then draws 331 mW at the typical corner, and the top's
+worst drop is 0.59% (4.2 mV).
 
 Routing over the block
 ======================
@@ -158,7 +161,8 @@ Routing over the block
 The block routes on M1 to M7 and leaves M8 and above to the chip. One third
 of the M7 tracks is reserved for the chip's own routes across the block. They
 are stripes 1.024 um wide (16 tracks) every 3.072 um (48 tracks), starting at
-the west edge and running the full height, 33.4% of the width. M7 is vertical
+the west edge and running the full height, the last one cut short by the east
+edge: 1,826 of the 5,474 tracks. M7 is vertical
 in ASAP7, so these routes cross the block from north to south. The block puts
 no wire of its own in those stripes.
 

@@ -867,8 +867,9 @@ end.
 
 One third of the M7 tracks over the whole engine is blocked for chip routes
 crossing the block, as routing blockages in a regular pattern (16 tracks of
-every 48, that is 1.024 um in every 3.072 um). The blockages cover 33.4% of the
-engine's width. A strip of rows 5.4 um high along the north edge and an M7
+every 48, that is 1.024 um in every 3.072 um). The last stripe is cut short by
+the east edge, so that the blockages hold at least a third of the engine's
+tracks (1,826 of 5,474). A strip of rows 5.4 um high along the north edge and an M7
 column 48 um wide up the east side are kept free for the ECO, which moves the
 result port to the north edge. The outline is a rectangle with width over
 height between 1.0 and 1.3, and 1.115 in the trial placement at three ways.
@@ -1045,20 +1046,20 @@ rounded up to 2.16 um. The aspect limit of 1.3 alone would need only
 macros stand in four facing pairs at the bottom of the band, 84.24 um of the
 column's 171.50 um.
 
-M7 has a 0.064 um pitch, so the engine has 5,460 M7 tracks, of which 16 in
-every 48 are blocked. The M7 supply straps are pairs of 0.544 um straps in
-the free part of the pattern, one pair every 12.288 um. Each north slice has
-377 signals, which cross the south slice below it on M7. Over one slice width
-about 1,790 tracks are free of the blockages, so these buses take 21% of
-them, or about 26% once the straps are counted.
+M7 has a 0.064 um pitch, so the engine's 350.35 um hold 5,474 M7 tracks, of
+which 16 in every 48 are blocked (1,824 tracks, 33.3%). The M7 supply straps
+are pairs of 0.544 um straps in the free part of the pattern, one pair every
+6.144 um, with the extra straps over the slices that Power grid describes.
+Each north slice has 377 signals, which cross the south slice below it on M7.
+Over one slice width about 1,790 tracks are free of the blockages, so these
+buses take 21% of them, or about 35% once the straps are counted.
 
 After the ECO the result port's 434 signals run up the east side to the north
 edge. At two thirds of the tracks free they need at least 41.7 um of M7 width,
 and the floorplan keeps a column 48 um wide, which has 500 tracks free of the
-blockages. Note that the supply straps may cross the column, and three or four
-strap pairs of about 24 tracks each leave only about 405 to 430 of them, fewer
-than the 434 signals. The column width must be rechecked before the ECO is
-routed.
+blockages. The grid generator keeps the supply straps out of the column's
+blockage, so above the band all 500 tracks stay free, and the east 48 um of
+``u_slice1`` and ``u_slice3`` get their supply from the straps to the west.
 
 Timing budgets
 --------------
@@ -1103,3 +1104,30 @@ each 100 um stage with its wire about 45 ps, so the top spends about
 the period (292 ps) outside the slice for its inputs. An output sees the same
 wire and the top flop's setup of about 21 ps, about 210 ps derated, and gets
 the same 35%, which keeps about 80 ps for skew between the two clock trees.
+
+RTL freeze
+==========
+
+The RTL was frozen once both levels had reached GDS and their whole
+sign-off runs, flat timing and the project's own target checks had passed.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, and coverage runs in CI. The sizes at the freeze are derived
+from the slice's final layout with the same formulas as in Slice size and
+Engine size.
+
+The slice's standard cells (taps, clock tree and hold buffers included, fill
+excluded) take A_cells = 4,988.9 um2, and its six table macros
+A_macros = 8,426.9 um2. The core is W_core = 167.62 um wide, set by the macro
+row. At 52% utilization::
+
+    A_core  = 8,426.9 + 4,988.9 / 0.52       = 18,020.9 um2
+    H_rows  = 18,020.9 / 167.62 - 84.24      = 23.27 um, rounded up to 23.76 um
+    H_core  = 23.76 + 84.24                  = 108.00 um
+    slice   = (167.62 + 2 * 2.16) x (108.00 + 2 * 2.16)
+            = 171.94 x 112.32 um             = 19,312 um2
+
+which is the slice as built, at 51.6% utilization (74.1% by sign-off's
+``utilisation_pct``). The engine around four such slices, with the 69.12 um
+band, the 10.80 um row channel, the 5.40 um north strip and 2.16 um margins,
+is 350.35 x 314.28 um, 110,108 um2, 1.115 wide to high.
+

@@ -145,3 +145,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 17
      - 0
      - 110,108
+   * - make signoff from a clean checkout of 6c2bb6e (``make-signoff.rst``)
+     - both
+     - GDS, SIGNOFF PASS at both levels, own checks pass
+     - +30.5
+     - 0
+     - +8.8
+     - 17
+     - 0
+     - 110,108

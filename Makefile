@@ -10,7 +10,7 @@ SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed test test-model bench-top bench-slice \
   mutants mutants-top mutants-slice coverage coverage-top coverage-slice check-placed-slice \
-  check-floorplan-slice early-slice early-top ci signoff FORCE
+  check-floorplan-slice early-slice early-top ci signoff handoff FORCE
 
 all: synth-slice synth-top
 
@@ -184,6 +184,20 @@ signoff:
 	$(call judge,targets,$(MAKE) targets)
 	@echo "verdicts in $(VERDICTS)/all.txt"
 	@! grep -q ': FAIL' $(VERDICTS)/all.txt
+
+# Views handed to the chip: the top's GDS, LEF, Liberty for each corner, netlist, SPEF,
+# constraints of both modes and its pin order, and the slice's views for flat analysis.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice $(SLICE_FINAL).gds $(SLICE_FINAL).v
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/hje $(HANDOFF)/hje_slice
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_VIEWS) constraints/hje_func.sdc \
+	  constraints/hje_shift.sdc $(HANDOFF)/hje/
+	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(SLICE_VIEWS) constraints/hje_slice_func.sdc \
+	  constraints/hje_slice_shift.sdc $(HANDOFF)/hje_slice/
+	python3 scripts/pin_order.py --def $(TOP_FINAL).def --out $(HANDOFF)/hje/hje_pins.txt
+	@ls $(HANDOFF)/hje $(HANDOFF)/hje_slice
 
 # Own checks beside sign-off: the four-state reset check of the top RTL and the scan shift
 # through every chain of the stitched netlists. To see the reset check fail, copy rtl/ into

@@ -4,7 +4,7 @@ Callicarpa-HJE integration notes
 
 .. |2^30| replace:: 2\ :sup:`30`
 
-The engine ``hje`` is a hard block of 350.35 × 314.28 um in ASAP7 (trial placement). It joins
+The engine ``hje`` is a hard block of 350.35 × 314.28 um in ASAP7. It joins
 two tuple streams on a 64-bit key within a time window and runs on a 1.2 GHz
 core clock (``clk``) and a 100 MHz APB clock (``pclk``), which are
 asynchronous to each other. Inside are four hardened slices (``hje_slice``)
@@ -13,10 +13,10 @@ the slices and 16 ``fakeregfile_64x64`` in the band. Its function, ports and
 registers are given in *Callicarpa-HJE specification* and *Callicarpa-HJE
 interface*.
 
-The sizes below come from the trial placement at three ways, which took both
-levels through placement, repair and a trial clock tree. The block has not
-been routed yet. The routed layout, the GDS, the other views and the pin order
-are produced by ``make signoff`` and do not exist yet.
+The base revision is routed and signed off at both levels. ``make handoff``
+rebuilds what is needed and gathers the views below in ``build/handoff/``,
+with the pin order in ``build/handoff/hje/hje_pins.txt``. The ECO revision is
+not made yet.
 
 Views
 =====
@@ -51,6 +51,10 @@ are listed for flat analysis.
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
+
+The SDCs take their port budgets from the mean clock arrival at the
+registers, through the sign-off tool's helper script that they source, so the
+chip's own analysis needs that script or budgets written out in its place.
 
 The kit has no layout for its fake memories, so the 40 macro cells are left
 empty in the GDS. They also come with typical-only timing views, so their
@@ -87,7 +91,9 @@ edges:
 
 The pin placer orders the pins within each edge to suit the logic behind
 them, so the order is read from the final layout and handed over as the pin
-order for the neighbours. In the ECO revision the 434 result pins move to the
+order for the neighbours (``scripts/pin_order.py``): one line a pin with its
+edge, its rank along the edge (south to north on the west and east edges,
+west to east on the others), direction, layer and centre. In the ECO revision the 434 result pins move to the
 north edge above the east slice column, and every other pin stays where it
 is. The registers behind the result port sit at the east end of the band and
 serve both revisions.
@@ -187,8 +193,9 @@ Chains       Clock      Contents
 ============ ========== ===================================================
 
 The chains are stitched by placement, so their order and the top's chain
-lengths are fixed only in the final layout. In the trial placement each slice
-chain held 1,952 or 1,953 flops. The reset and crossing synchronizers are not
+lengths are fixed only in the final layout. In the signed-off layout chain 0
+holds 234 flops, chains 1 to 4 hold 2,985 or 2,986, and each slice chain
+1,952 or 1,953. The reset and crossing synchronizers are not
 on any chain. The port-level chain map is in *Callicarpa-HJE interface*,
 section Scan and test ports.
 

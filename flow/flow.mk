@@ -3,7 +3,7 @@
 # $(BUILD)/LEVEL, so make restarts from the stage whose inputs changed.
 
 .PHONY: floorplan-slice place-slice repair-slice clock-slice groute-slice route-slice eco-slice final-slice \
-  abstract-slice floorplan-top place-top repair-top clock-top groute-top route-top eco-top final-top \
+  abstract-slice floorplan-top place-top repair-top clock-top groute-top route-top eco-top final-top abstract-top \
   check-floorplan pictures
 
 FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan_chains.tcl flow/lib/clock_tree.tcl
@@ -140,6 +140,24 @@ $(TOP_FLOW)/final/hje.def $(TOP_FLOW)/final/hje.v: $(TOP_FLOW)/final/hje.odb
 $(TOP_FLOW)/final/hje.gds: $(TOP_FLOW)/final/hje.def $(SLICE_FLOW)/final/hje_slice.gds flow/lib/stream_gds.py
 	$(call stream_gds,$<,$@,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef,$(SLICE_FLOW)/final/hje_slice.gds)
 
+# The top's views for the chip, written as the slice's are
+TOP_ABSTRACT := $(TOP_FLOW)/abstract
+TOP_MODEL_SDC := $(TOP_ABSTRACT)/model.sdc
+TOP_VIEWS := $(TOP_ABSTRACT)/hje.lef $(TOP_ABSTRACT)/hje_slow.lib $(TOP_ABSTRACT)/hje_fast.lib \
+  $(TOP_ABSTRACT)/hje_typical.lib
+
+$(TOP_MODEL_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEWS) &: $(TOP_FLOW)/final/hje.odb $(TOP_MODEL_SDC) flow/lib/abstract.tcl $(TOP_SETUP)
+	for corner in ss ff tt; do \
+	  FLOW_CORNER=$$corner FLOW_DESIGN=hje FLOW_STAGE=abstract FLOW_BUILD=$(TOP_FLOW) \
+	    FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_MODEL_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_RUN) -log $(TOP_ABSTRACT)/$$corner.log flow/lib/stage.tcl > /dev/null \
+	    || { tail -20 $(TOP_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+
 floorplan-top: $(TOP_FLOW)/floorplan/hje.odb
 place-top: $(TOP_FLOW)/place/hje.odb
 repair-top: $(TOP_FLOW)/repair/hje.odb
@@ -148,6 +166,7 @@ groute-top: $(TOP_FLOW)/groute/hje.odb
 route-top: $(TOP_FLOW)/route/hje.odb
 eco-top: $(TOP_FLOW)/eco/hje.odb
 final-top: $(TOP_FLOW)/final/hje.odb $(TOP_FLOW)/final/hje.gds
+abstract-top: $(TOP_VIEWS)
 
 # Floorplan and scan targets of both levels at one stage (CI checks the placed slice alone)
 CHECK_STAGE ?= clock

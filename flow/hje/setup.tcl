@@ -86,3 +86,6 @@ set scan_chains(clk) {1 2 3 4}
 set scan_excluded_modules {hje_sync hje_reset_sync}
 set scan_excluded_flops {u_reset_core.* u_apb.u_reset_sync.* *.u_sync_*}
 set scan_band 5.4
+
+# Views for the chip
+set abstract_stage final

@@ -154,3 +154,21 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 17
      - 0
      - 110,108
+   * - make signoff in a fresh checkout of f899daf (``make-signoff.rst``)
+     - both
+     - GDS, SIGNOFF PASS at both levels, own checks pass
+     - +30.5
+     - 0
+     - +8.8
+     - 17
+     - 0
+     - 110,108
+   * - Overflow trials 11 to 15 on the top (``top-route.rst``)
+     - hje
+     - global route, not adopted
+     - -19.6 to +9.5
+     - 0
+     - +6.3 to +8.8
+     - 12 to 19
+     - not run
+     - 110,108

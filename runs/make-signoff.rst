@@ -31,3 +31,27 @@ figures equal run 10's (``hje_signoff_excerpt.txt``).
 
 A dry run of ``.ci/run`` in another fresh clone (commit d4cdca7, empty ``HOME``, only
 ``PATH`` and the kit's variables set) exited 0 after 20 minutes.
+
+Second run, commit f899daf
+--------------------------
+
+``make signoff`` (``SIGNOFF_JOBS=3``) ran again in a fresh checkout of commit f899daf
+with an empty ``build/``, which adds ``make handoff`` and the top's views to 6c2bb6e. The
+flow stages of both levels took about three minutes; the two sign-off runs at ``-j 3``
+and the own checks took the rest of its 75 minutes. Every verdict was the same::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 30 passed; not applicable: frozen, antenna, rebuilt, faults)
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+
+The slack of both levels in every mode and corner, the IR drop (slice 0.49%, top 0.59%),
+the power (49.2 and 331.2 mW), flat timing (+22.1 ps setup at SS, +9.2 ps hold at FF) and
+the targets equal run 10's figures. A dry run of ``.ci/run`` in another fresh clone of
+f899daf (empty ``HOME``, only ``PATH`` and the kit's variables set) exited 0 after 18
+minutes.

@@ -52,3 +52,40 @@ sign-off. The top was synthesized against the slice views from before the slice'
 register files are estimates (typical-only views), and the slices are timed by their
 views, not flat. The floorplan check passed at run 6's clock stage; at run 5's it failed one
 chain (715 flops, 2,270 in no chain) while passing at placement, which is not explained.
+
+Overflow trials after run 10
+============================
+
+Run 10's layout ends global route with 17 edges of overflow, each one track over its derated
+capacity, and the router reports no edge short of its physical tracks (``0 edges short of
+tracks``). Seven of them lay along the die's south margin under the register files and
+carried the scan ports' nets and the register files' read data; the rest were in the band.
+Five trials, each rebuilt from the floorplan to global route on f899daf's netlist (about
+two minutes each at four threads), looked for a cure. Figures are at the end of the groute
+stage:
+
+=== ======================================================== ======== ========== =========
+Try Change                                                   Overflow Setup (ps) Hold (ps)
+=== ======================================================== ======== ========== =========
+--  run 10 as committed                                      17       +6.0       +2.8
+11  no south pins along a queue row (only under each         12       +9.1       +7.6
+    register file before), which moved the scan ports
+    out of the 2.16 um gaps between queue pairs
+12  11, and each queue row lifted 2.16 um off the core's     12       -0.2       +8.8
+    south edge, so that wires pass under a register file
+    on every horizontal layer
+13  12, and the router allowed 100 rounds                     12       -0.2       +8.8
+14  12, and a placement density of 0.55 for 0.60             19       +9.5       +6.3
+15  11, and a placement density of 0.55 for 0.60             16       -19.6      +8.3
+=== ======================================================== ======== ========== =========
+
+Try 11 left seven edges at the south margin: read data from the register files of
+``u_queue_r1`` and ``u_queue_s1`` runs west under ``u_queue_r1``'s low register file to
+their prefetch flops, which placement put at x = 172 to 175 um beside the picks of slices 1
+and 3 rather than in the queues' channels. Try 12 cleared the margin, and ten edges appeared
+instead at the top of the band where the two columns meet (x = 180 to 189 um, y = 55 to
+70 um), where the merge's east-west records cross the picks of slices 1 and 3 on M2 and M4;
+two more sit on M7 at a clock leaf near the slices' south edges. Try 13 changed nothing:
+the router ended after 15 rounds whatever the limit. The count moved by up to seven edges
+with each change and reached 0 in none, so the layout stays as run 10, which routed in
+detail with no violation and passed sign-off. The overflow stays listed as open.

@@ -167,7 +167,7 @@ clocks. Area is the die's. Each run has its record beside this table.
      - hje
      - global route, not adopted
      - -19.6 to +9.5
-     - 0
+     - -19.6 to 0
      - +6.3 to +8.8
      - 12 to 19
      - not run

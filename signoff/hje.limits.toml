@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_slice_tuples_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 350.35 x 314.28 um, two slice columns and rows above the band
+[[goal]]
+figure = "die_area_um2"
+max = 110120

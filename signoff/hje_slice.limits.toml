@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 171.94 x 112.32 um, from 52% utilization of the core less macros
+[[goal]]
+figure = "die_area_um2"
+max = 19320

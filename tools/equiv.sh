@@ -6,6 +6,7 @@ set -euo pipefail
 clocks=()
 libs=()
 ignored=()
+boxes=()
 scan=0
 wall=1800
 while [ $# -gt 0 ]; do
@@ -17,6 +18,7 @@ while [ $# -gt 0 ]; do
     --clock) clocks+=("$2"); shift 2 ;;
     --lib) libs+=("$2"); shift 2 ;;
     --ignore) ignored+=("$2"); shift 2 ;;
+    --blackbox) boxes+=("$2"); shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     --scan) scan=1; shift ;;
     --) shift; break ;;
@@ -45,6 +47,9 @@ fi
 lib_options=()
 for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
+done
+for box in "${boxes[@]}"; do
+  lib_options+=(--blackbox "$box")
 done
 gatesyn ref --top "$top" "${lib_options[@]}" "${remove[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}" \

@@ -10,7 +10,7 @@ SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed test test-model bench-top bench-slice \
   mutants mutants-top mutants-slice coverage coverage-top coverage-slice check-placed-slice \
-  check-floorplan-slice early-slice early-top ci signoff handoff FORCE
+  check-floorplan-slice early-slice early-top equiv-top ci signoff handoff FORCE
 
 all: synth-slice synth-top
 
@@ -137,6 +137,19 @@ check-placed-slice: $(SLICE_PLACED).odb
 equiv-slice-placed: $(SLICE_PLACED).v $(SLICE_SYNTH)/netlist.v
 	$(call prove_equal,hje_slice,$<,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV)/placed,$(SLICE_RTL),$(SLICE_LIBS),clk,--scan $(addprefix --ignore ,$(PHYSICAL_CELLS)))
 
+# Top equivalence, final netlist against the RTL, with each slice a box compared at its pins.
+# The netlist is read where the layout left it. To see it fail, change one gate in a copy of
+# the netlist (an XOR2 to an XNOR2, say) and run make equiv-top TOP_EQUIV_NETLIST=<copy>
+# TOP_EQUIV=build/hje/equiv_fault, so that the real proof stays.
+TOP_EQUIV ?= $(BUILD)/hje/equiv
+TOP_EQUIV_LIBS := $(SLOW_LIBS) $(REGFILE_LIB)
+FINAL_PHYSICAL_CELLS := $(PHYSICAL_CELLS) FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL
+TOP_EQUIV_NETLIST ?= $(TOP_FINAL).v
+
+equiv-top:
+	$(call prove_equal,hje,$(TOP_EQUIV_NETLIST),$(TOP_SYNTH)/stages,$(TOP_EQUIV)/final,$(TOP_RTL),$(TOP_EQUIV_LIBS),clk pclk,--scan --blackbox hje_slice $(addprefix --ignore ,$(FINAL_PHYSICAL_CELLS)))
+
 # Constraints and taps before routing
 early-slice: $(SLICE_PLACED).def
 	$(SIGNOFF) signoff/hje_slice.toml --early $< --out $(BUILD)/signoff_early_hje_slice
@@ -175,6 +188,7 @@ signoff:
 	@rm -rf $(VERDICTS)
 	$(call judge,signoff-hje_slice,$(SIGNOFF) signoff/hje_slice.toml --out $(BUILD)/signoff/hje_slice)
 	$(call judge,signoff-hje,$(SIGNOFF) signoff/hje.toml --out $(BUILD)/signoff/hje)
+	$(call judge,equiv-top,$(MAKE) equiv-top)
 	$(call judge,check-floorplan,$(MAKE) check-floorplan CHECK_STAGE=final)
 	$(call judge,reset-check,$(MAKE) reset-check)
 	$(call judge,scan-shift-slice,$(MAKE) scan-shift-slice SCAN_STAGE=final)

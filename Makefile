@@ -32,6 +32,7 @@ REGFILE_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
 REGFILE_LEF := $(LEF_DIR)/fakeregfile_64x64.lef
 
 include flow/flow.mk
+include eco/eco.mk
 
 # RTL of each level, as its design description lists it
 design_files = $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
@@ -185,6 +186,7 @@ signoff:
 	$(MAKE) $(SLICE_FINAL).def $(SLICE_FINAL).gds abstract-slice
 	$(MAKE) synth-top
 	$(MAKE) $(TOP_FINAL).def $(TOP_FINAL).gds
+	$(MAKE) $(ECO_FINAL).def $(ECO_FINAL).gds
 	@rm -rf $(VERDICTS)
 	$(call judge,signoff-hje_slice,$(SIGNOFF) signoff/hje_slice.toml --out $(BUILD)/signoff/hje_slice)
 	$(call judge,signoff-hje,$(SIGNOFF) signoff/hje.toml --out $(BUILD)/signoff/hje)
@@ -196,8 +198,29 @@ signoff:
 	$(call judge,flat-timing,$(MAKE) flat-timing)
 	$(call judge,probe-latency,$(MAKE) probe-latency)
 	$(call judge,targets,$(MAKE) targets)
+	$(call judge,signoff-hje_eco,$(SIGNOFF) signoff/hje_eco.toml --out $(BUILD)/signoff/hje_eco)
+	$(call judge,equiv-eco,$(MAKE) equiv-eco)
+	$(call judge,check-floorplan-eco,$(MAKE) check-floorplan-eco)
+	$(call judge,flat-timing-eco,$(MAKE) flat-timing-eco)
 	@echo "verdicts in $(VERDICTS)/all.txt"
 	@! grep -q ': FAIL' $(VERDICTS)/all.txt
+
+# ECO revision: its proof against the RTL, its floorplan and pin targets, and its flat timing,
+# each as for the base top
+ECO_FINAL := $(BUILD)/hje_eco/final/hje
+.PHONY: equiv-eco check-floorplan-eco flat-timing-eco
+
+equiv-eco:
+	$(MAKE) equiv-top TOP_EQUIV_NETLIST=$(ECO_FINAL).v TOP_EQUIV=$(BUILD)/hje_eco/equiv
+
+check-floorplan-eco:
+	python3 scripts/check_floorplan.py --level hje --revision eco --def $(ECO_FINAL).def \
+	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT=$(BUILD)/flat_eco FLAT_TOP_NETLIST=$(ECO_FINAL).v FLAT_TOP_SPEF=$(ECO_FINAL).spef \
+	  FLAT_SDC_func=constraints/hje_eco_func.sdc FLAT_SDC_shift=constraints/hje_eco_shift.sdc \
+	  FLAT_LIMITS=signoff/hje_eco.limits.toml
 
 # Views handed to the chip: the top's GDS, LEF, Liberty for each corner, netlist, SPEF,
 # constraints of both modes and its pin order, and the slice's views for flat analysis.

@@ -166,8 +166,9 @@ def read_settings(path):
 
 
 class Checker:
-    def __init__(self, level, design, lef, settings):
+    def __init__(self, level, design, lef, settings, revision="base"):
         self.level = level
+        self.revision = revision
         self.design = design
         self.lef = lef
         self.settings = settings
@@ -441,11 +442,15 @@ class Checker:
             if pin.name.startswith("s_axis_"):
                 expected = "west"
             elif pin.name.startswith("m_axis_res_"):
-                expected = "east"
+                expected = "north" if self.revision == "eco" else "east"
             else:
                 expected = "south"
-            beside_band = expected == "south" or (pin.box and pin.box[3] <= band_top)
-            if edge != expected or not beside_band:
+            if expected == "north":
+                # The revision's result pins lie over the east column kept for their routes
+                in_place = bool(pin.box) and pin.box[0] >= ux - float(self.settings["eco_column_width"]) - 0.001
+            else:
+                in_place = expected == "south" or (pin.box and pin.box[3] <= band_top)
+            if edge != expected or not in_place:
                 misplaced.append("%s on %s" % (pin.name, edge))
         self.report("pin_sides", not misplaced, "%d signal pins, %d off their edge or beside the slices%s"
                     % (len(self.signal_pins()), len(misplaced), (", such as " + misplaced[0]) if misplaced else ""))
@@ -479,10 +484,18 @@ class Checker:
             box = self.box(cell)
             if any(box[0] < s[2] and box[2] > s[0] and box[1] < s[3] and box[3] > s[1] for s in strips):
                 inside.append(cell.name)
-        self.report("eco_rows", bool(strips) and not inside,
-                    "%d north placement blockages, %d cells other than taps inside" % (len(strips), len(inside)))
         columns = [box for kind, box in self.design.blockages
                    if kind == "M7" and box[2] >= ux - 0.5 and box[3] >= uy - 0.5 and box[1] > ly + 0.01]
+        if self.revision == "eco":
+            # The revision's own buffers may use the rows, and the column is open for its routes
+            others = [name for name in inside if not name.startswith("eco_result_")]
+            self.report("eco_rows", bool(strips) and not others,
+                        "%d north placement blockages, %d cells of the revision and %d others inside"
+                        % (len(strips), len(inside) - len(others), len(others)))
+            self.report("eco_tracks", not columns, "%d M7 blockages left up the east column" % len(columns))
+            return
+        self.report("eco_rows", bool(strips) and not inside,
+                    "%d north placement blockages, %d cells other than taps inside" % (len(strips), len(inside)))
         self.report("eco_tracks", bool(columns), "%d M7 blockages up the east column" % len(columns))
 
     def check_slice_chains(self, slices):
@@ -523,6 +536,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", help="default: flow/LEVEL/setup.tcl")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="eco: the top's ECO revision, with the result port on the north edge")
     args = parser.parse_args()
 
     try:
@@ -537,7 +552,7 @@ def main():
         print("FAIL lef                    no LEF for %s" % " ".join(missing))
         return 1
 
-    checker = Checker(args.level, design, lef, settings)
+    checker = Checker(args.level, design, lef, settings, args.revision)
     checker.check_placed()
     checker.check_keepouts()
     checker.check_layers()

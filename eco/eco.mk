@@ -1,0 +1,37 @@
+# ECO revision of the top, included by the root Makefile after flow/flow.mk. It starts
+# from the base's final top and writes its own folder, apart from the base's stages.
+
+.PHONY: eco-pins eco-repair eco-final
+
+ECO_FLOW := $(BUILD)/hje_eco
+ECO_SDC := constraints/hje_eco_func.sdc
+ECO_PIN_ORDER ?= eco/north_pins.txt
+ECO_SETUP := eco/setup.tcl flow/hje/setup.tcl flow/lib/common.tcl $(SLICE_VIEWS)
+
+# $(call run_eco,STEP) runs eco/STEP.tcl
+define run_eco
+@mkdir -p $(ECO_FLOW)/$(1)
+FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(ECO_SDC) FLOW_HOOKS=$(PNR_HOOKS) ECO_BASE_DB=$(TOP_FLOW)/final/hje.odb \
+  ECO_BASE_SPEF=$(TOP_FLOW)/final/hje.spef ECO_PIN_ORDER=$(ECO_PIN_ORDER) \
+  $(PNR_RUN) -log $(ECO_FLOW)/$(1)/stage.log eco/$(1).tcl > /dev/null \
+  || { tail -20 $(ECO_FLOW)/$(1)/stage.log; exit 1; }
+@cat $(ECO_FLOW)/$(1)/summary.txt
+endef
+
+$(ECO_FLOW)/pins/hje.odb: $(TOP_FLOW)/final/hje.odb $(ECO_PIN_ORDER) $(ECO_SDC) eco/pins.tcl $(ECO_SETUP)
+	$(call run_eco,pins)
+
+$(ECO_FLOW)/repair/hje.odb: $(ECO_FLOW)/pins/hje.odb eco/repair.tcl $(ECO_SETUP) $(PNR_HOOKS)
+	$(call run_eco,repair)
+
+$(ECO_FLOW)/final/hje.odb: $(ECO_FLOW)/repair/hje.odb eco/final.tcl $(ECO_SETUP)
+	$(call run_eco,final)
+
+$(ECO_FLOW)/final/hje.def $(ECO_FLOW)/final/hje.v $(ECO_FLOW)/final/hje.spef: $(ECO_FLOW)/final/hje.odb
+
+$(ECO_FLOW)/final/hje.gds: $(ECO_FLOW)/final/hje.def $(SLICE_FLOW)/final/hje_slice.gds flow/lib/stream_gds.py
+	$(call stream_gds,$<,$@,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef,$(SLICE_FLOW)/final/hje_slice.gds)
+
+eco-pins: $(ECO_FLOW)/pins/hje.odb
+eco-repair: $(ECO_FLOW)/repair/hje.odb
+eco-final: $(ECO_FLOW)/final/hje.odb $(ECO_FLOW)/final/hje.gds

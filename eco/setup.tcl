@@ -1,0 +1,37 @@
+# Settings of the ECO revision's steps, on top of the base top's own
+
+set design hje
+set build_dir $::env(FLOW_BUILD)
+set build_root [file dirname $build_dir]
+set stage_start [clock milliseconds]
+
+source flow/lib/common.tcl
+source flow/hje/setup.tcl
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+# Start database and the result port's new places
+set base_db $::env(ECO_BASE_DB)
+set base_spef $::env(ECO_BASE_SPEF)
+set pin_order_file $::env(ECO_PIN_ORDER)
+set result_pin_layer M7
+
+# The clock tree and the clock gates stay exactly as placed
+proc keep_clock_tree {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+    incr count
+  }
+  puts "kept $count clock nets and their drivers"
+}

@@ -886,6 +886,38 @@ must be equivalent to the unchanged RTL. The output skid buffer that drives
 the result port is therefore placed at the east end of the band, next to the
 pins of both revisions' routes up the east column.
 
+The revision's budgets hold for both directions of each handshake, as the
+base's do: ``s_axis_*_tready`` gets 50% of the period as output delay and
+``m_axis_res_tready`` 55% as input delay, because each ready runs back over
+the same chip wires as the data it paces. The bound on changed cells counts
+standard cells without fill and taps on both sides: the base top places 48,689
+such cells, so at most 4,868 may be added or moved. Sign-off's frozen check
+counts no fill cell (a probe that removed one fill cell and moved another
+and one inverter read 0 cells removed and 1 moved), and the ECO touches no
+tap.
+
+The ECO runs in three steps on the base's final top (``eco/``). The first
+opens the column's M7 blockage, puts the 434 result pins on M7 at the north
+edge in the order of ``eco/north_pins.txt``, spread over the column's free
+tracks (461, leaving empty the track beside each reserved stripe), and
+reroutes their nets. The band's M7 supply straps in the column reach up to the
+slices' edge, and above that edge a net can only continue on its own M7
+track, so the step cuts those straps, their vias and the supply pins on them
+back to just above the highest M6 straps that they feed. The second step moves
+the cells that the base placed beside the east-edge pins back beside their
+drivers, one size up, and gives each output a strong buffer in the band and a
+repeater in the channel between the slice rows, and ``m_axis_res_tready`` a
+buffer at its pin and a repeater in the channel. It then repairs on extracted
+parasitics and fills. The third writes the final database and views.
+
+Two paths miss the revision's budgets. ``m_axis_res_tready`` feeds the enables
+of the merge's output and skid clock gates, which the tree clocks about 170 ps
+before the registers, so the 55% budget leaves 123 ps from the pin, and the
+route from the north edge takes about 100 ps of it. The tkeep outputs, copies
+of two flops spread by a buffer tree west of the column, miss by about 60 ps.
+A cure needs the clock tree or the RTL changed, which the ECO may not do
+(runs record ECO revision, result port north).
+
 Clocking
 --------
 
@@ -927,8 +959,8 @@ own run measures.
 Sizes and margins
 =================
 
-The measured figures in this section come from the trial placement at three
-ways. Both levels were synthesized with ``WAYS`` = 3 and taken through
+The measured figures in this section, apart from Size and RTL freeze, come
+from the trial placement at three ways. Both levels were synthesized with ``WAYS`` = 3 and taken through
 floorplan, scan, power grid, placement, repair and a trial clock tree with
 hold repair. Nothing is routed yet, so wire figures are estimates from
 placement. Figures that rest on the macros' typical-only timing views are
@@ -937,7 +969,7 @@ estimates at all corners.
 Size
 ----
 
-The engine should come to about 111,000 placed cells, and ``WAYS`` may be set
+The engine was planned at about 111,000 placed cells, and ``WAYS`` may be set
 anywhere from 3 to 6. We counted placed cells (taps and repair buffers
 included) in a trial placement at four ways and again at three:
 
@@ -948,14 +980,254 @@ WAYS   Placed cells, engine      Macros, engine
 3      about 153,600             40
 ====== ========================= ================
 
-Both miss the target, and three ways comes nearest within the allowed range,
-so ``WAYS`` is 3. At three ways a slice places at 24,968 cells after repair
-and the top at 53,724. The trial clock trees and hold repair then bring them
-to 30,391 and 60,057, in the slice mostly with hold buffers at the table
-inputs. The top is
-far above the plan's 15,000 cells, mainly because the merge FIFOs hold 4,608
-flops (four slices, six records each, 192 bits) and the dispatch and record
-buses to the north slices need long buffer chains.
+Both missed the plan, and three ways came nearest within the allowed range,
+so ``WAYS`` is 3. Every unit is built at the size that this specification
+gives, so the plan's figure is corrected below from the built layouts rather
+than the design cut to fit it. The counts in the rest of this section come
+from the final layouts of the RTL freeze (commit f899daf, rebuilt unchanged
+since), read by ``scripts/cell_classes.py``.
+
+The engine is built from four hardened slices and the top, and the top places the
+slices as blocks. Its size is therefore the cell count of one slice taken four times
+plus the top's own cells. Macros are counted apart: 6 ``fakeram_256x128`` in each
+slice and 16 ``fakeregfile_64x64`` in the top, 40 in the engine.
+
+We count the cells of each level in three places of the flow: the synthesized
+netlist, the database after placement (with scan chains, port buffers and repair at
+placement) and the final database (after the clock tree, hold repair, routing, the
+timing ECO and fill). ``scripts/cell_classes.py`` reads the netlist and the DEF of a
+stage and puts every cell in exactly one class:
+
+=============== =====================================================================
+Class           Cells
+=============== =====================================================================
+logic           combinational cells of the synthesized design, with the few gates
+                that setup repair remaps (95 in the slice, 160 in the top)
+flops           scan flops and the synchronizers' plain flops
+clock gates     the ``ICGx2`` cells of the RTL
+taps            well taps and end caps, placed with the floorplan
+tree buffers    clock tree buffers and the macro clock buffers
+hold cells      delay cells and buffers from hold repair, with the shared padding at
+                the macro inputs
+repair buffers  buffers and inverters from design and setup repair, the port buffers
+                and the port buffers that synthesis writes for constant outputs
+ties            tie cells
+=============== =====================================================================
+
+The class follows from the instance name that each step of the flow gives the cells it
+adds (``clkbuf_*``, ``hold*``, ``rebuffer*``, ``input*`` and so on) and from the master.
+Every cell named as a tree buffer also lies on a clock net from a clock port and ends
+at clock pins, and no other buffer or inverter does. Fill cells are never part of a
+total. The counts agree exactly with the flow's stage summaries after placement and at
+the final stage in cells, taps, flops, macros and SLVT cells, and at synthesis with the
+synthesis report's cell mix. The summaries' buffers figure is not a class, since it counts the
+``BUF`` and ``HB`` masters of every class and leaves inverters out. In the final slice
+it holds the 8,211 hold cells, the 513 tree buffers and 913 of the 1,541 repair buffers
+(the other 628 are inverters). Note that hold repair resizes some port buffers to delay
+cells (139 in the slice, 51 in the top), which stay repair buffers here.
+
+Cells of each level
+~~~~~~~~~~~~~~~~~~~
+
+=============== ============ ============ ============ ============ ============ ============
+Class           Slice,       Slice,       Slice,       Top,         Top,         Top,
+                synthesis    placement    final        synthesis    placement    final
+=============== ============ ============ ============ ============ ============ ============
+logic           13,433       13,351       13,318       21,890       21,732       21,686
+flops           7,810        7,810        7,810        12,194       12,194       12,194
+clock gates     34           34           34           58           58           58
+taps            0            2,322        2,322        0            4,049        4,049
+tree buffers    0            0            513          0            0            787
+hold cells      0            0            8,211        0            0            10,060
+repair buffers  4            1,784        1,541        52           4,128        3,888
+ties            1            0            0            2            16           16
+**Total**       **21,282**   **25,301**   **33,749**   **34,196**   **42,177**   **52,738**
+Taps aside      21,282       22,979       31,427       34,196       38,128       48,689
+Fill            0            0            129,049      0            0            529,051
+=============== ============ ============ ============ ============ ============ ============
+
+The flop count is the same at every stage of both levels, because the scan swap
+replaces each flop by its scan twin. The top's 18 synchronizer flops stay plain. The
+repair stage after placement removes some of the buffers that placement added (the
+slice's summaries read 25,301 cells after placement and 25,137 after repair), so the
+final stage holds fewer repair buffers than placement does. Synthesis writes its own
+inverters as logic, which the synthesis report's cell mix counts as buffers (4,358 in
+the slice and 6,726 in the top).
+
+Engine cell count
+~~~~~~~~~~~~~~~~~
+
+============ ============ ============ ===================== ====================
+Stage        Slice        Top          Engine, 4 slices       Engine, taps aside
+                                       and the top
+============ ============ ============ ===================== ====================
+Synthesis    21,282       34,196       119,324               119,324
+Placement    25,301       42,177       143,381               130,044
+Final        33,749       52,738       187,734               174,397
+============ ============ ============ ===================== ====================
+
+The engine's planned size is therefore the final count without fill: 187,734 cells,
+that is 33,749 for each slice and 52,738 for the top, taps included. It replaces the
+estimate of about 111,000 (24,000 a slice and 15,000 at the top), and it is the figure
+that the stage summaries report. The design keeps the size it was built at, so only the
+plan's figure changes.
+
+Where the estimate fell short
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========== ========== ============ ========== ==================
+Level       Estimate   Synthesis    Final      Final over estimate
+=========== ========== ============ ========== ==================
+Slice       24,000     21,282       33,749     +9,749 (+41%)
+Top         15,000     34,196       52,738     +37,738 (+252%)
+Engine      111,000    119,324      187,734    +76,734 (+69%)
+=========== ========== ============ ========== ==================
+
+The slice's synthesized netlist is 2,718 cells under its estimate. It falls short only
+after synthesis, where the layout adds 12,467 cells. The top is already 19,196 cells
+over at synthesis and adds 18,542 more in the layout:
+
+=================================== ========== ========== =============
+Added after synthesis               Slice      Top        Engine
+=================================== ========== ========== =============
+Hold cells                          8,211      10,060     42,904
+Taps                                2,322      4,049      13,337
+Repair buffers                      1,537      3,836      9,984
+Tree buffers                        513        787        2,839
+Ties                                −1         +14        +10
+Logic, net change in repair         −115       −204       −664
+**Total**                           12,467     18,542     68,410
+=================================== ========== ========== =============
+
+Hold cells are the largest part in both levels, and most of them sit on the scan
+chains (see Hold cells below).
+
+The synthesized netlists by unit are given below. Flops, clock gates and macros are
+counted exactly by their instance names, which keep the RTL paths. The logic column is
+an estimate: each combinational cell is given to the unit of the nearest flop, clock
+gate, macro pin or output port in its fan-out, counted in logic levels, and a tie goes
+to the unit with the most pins at that depth. A multiplexer in front of a register is
+therefore counted with that register. The merge's FIFO read select, for example, falls
+to the output and skid registers, and the match buffer's head select to the slice's
+output register. The top's slice hash sits in the ingest row. The bucket hash of each
+pick feeds only the dispatched bucket flops, so its cells get a row of their own with
+those 32 flops.
+
+=================================== ======== ======== ============ ======== ==========
+Top unit                            Flops    Clock    Logic (est.) Other    Cells
+                                             gates
+=================================== ======== ======== ============ ======== ==========
+Merge FIFOs                         4,680    24       1,029        0        5,733
+Merge output and skid registers     772      2        4,290        47       5,111
+Merge input registers               772      0        4            0        776
+Merge round-robin and credits       16       0        103          0        119
+Queues with prefetch                2,256    16       4,183        1        6,456
+Ingest, with the slice hash         1,324    4        3,486        0        4,814
+Picks                               1,324    8        2,928        0        4,260
+Picks' bucket hash                  32       0        3,798        0        3,830
+Counters                            662      1        1,209        0        1,872
+APB registers and crossings         346      3        849          0        1,198
+Reset synchronizers                 10       0        11           0        21
+Scan ports                          0        0        0            6        6
+**Total**                           12,194   58       21,890       54       34,196
+=================================== ======== ======== ============ ======== ==========
+
+The other column holds the synthesis port buffers (47 copies of ``m_axis_res_tvalid``
+on ``m_axis_res_tkeep``, 5 on the scan outputs) and the two ties. The merge alone comes
+to 11,739 cells, 78% of the top's estimate. Its FIFOs store 4,608 flops of record data
+(four slices, six entries, 192 bits), its input registers 768 and its output and skid
+registers 768 more. The queues hold 2,048 head and spare flops in front of their register
+files, the picks 1,024 pick and dispatch flops and 256 watermark flops, and the ingest
+768 skid and write flops and 256 flops of the other stream's head timestamps. The
+counters take 640 flops for the counts and their snapshot.
+
+=================================== ======== ======== ============ ======== ==========
+Slice unit                          Flops    Clock    Logic (est.) Other    Cells
+                                             gates
+=================================== ======== ======== ============ ======== ==========
+Bucket state                        1,536    0        5,496        0        7,032
+Match buffer                        4,070    21       695          0        4,786
+Output register                     193      1        2,451        0        2,645
+Input buffer                        826      6        1,547        0        2,379
+Emit stage                          324      1        785          0        1,110
+Table stage (to the macro inputs)   0        0        1,051        0        1,051
+Read stage                          134      1        761          0        896
+Table capture flops                 384      3        388          0        775
+Compare stage                       166      1        243          0        410
+Input register                      171      0        2            0        173
+Match credits                       4        0        11           0        15
+Probe credit and reset register     2        0        3            0        5
+Scan outputs                        0        0        0            5        5
+**Total**                           7,810    34       13,433       5        21,282
+=================================== ======== ======== ============ ======== ==========
+
+The match buffer holds 4,053 entry flops (21 entries of 193 bits) and the bucket state
+1,536 (two bits of pointer and a full flag for each of 2 × 256 buckets).
+
+Hold cells
+~~~~~~~~~~~
+
+Hold cells make up 24.3% of the final slice and 19.1% of the final top. We followed each
+hold cell through buffers and inverters to the flop and macro pins it feeds, and counted
+it with the group that holds most of those pins.
+
+=================================================== ========== ==============
+Slice endpoints                                     Hold cells Endpoint pins
+=================================================== ========== ==============
+Scan inputs (SI) of the match buffer entries        5,626      3,703
+Scan inputs (SI) of the other flops                 1,850      1,482
+Input register data from the slice ports            297        169
+Table macro write data (``wd_in``)                  251        292
+Emit stage data from the table capture flops        94         96
+Compare stage data from the read stage              70         70
+Others                                              23
+**Total**                                           8,211
+=================================================== ========== ==============
+
+=================================================== ========== ==============
+Top endpoints                                       Hold cells Endpoint pins
+=================================================== ========== ==============
+Scan inputs (SI) of the merge FIFO entries          5,397      4,030
+Scan inputs (SI) of the other flops                 2,719      2,264
+Merge input registers from the slices' records      837        257
+Ingest registers from the ``s_axis_*_tdata`` ports  631        577
+Pick registers                                      209        166
+Queue register file inputs (addresses, data and     168        210
+enables)
+Others                                              99
+**Total**                                           10,060
+=================================================== ========== ==============
+
+The scan shift paths take 7,476 hold cells in the slice (91%) and 8,116 in the top
+(81%). Each runs from a flop's output straight to the next flop's scan input, so it has
+no logic delay to meet the hold margin with. The shared padding at the table inputs
+comes to 116 cells in the slice and 14 at the queues' register files.
+
+Sign-off's size figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off size check judges the synthesized netlist. Its ``cells`` setting is the
+planned size of a level, and the netlist may hold 1.5 times that with buffers and ties
+left aside, which is the figure ``logic_cells``. In the classes above that figure is
+logic, flops and clock gates at synthesis. ``synth_cells`` counts every cell of the
+netlist. The placement check reports ``placed_cells``, the final cells without taps and
+fill, and sets no limit on it.
+
+==================== ============ ============ ==================================
+Figure               Slice        Top          Counts
+==================== ============ ============ ==================================
+``synth_cells``      21,282       34,196       every cell at synthesis
+``logic_cells``      21,277       34,142       less buffers and ties, judged
+                                               against 1.5 × ``cells``
+``cells`` setting    48,000       30,000       twice the estimate
+limit                72,000       45,000
+``placed_cells``     31,427       48,689       final cells, taps and fill aside
+==================== ============ ============ ==================================
+
+The levels check adds the levels' ``logic_cells`` to 119,250 for the engine
+(4 × 21,277 + 34,142). None of these figures holds the taps, repair buffers, tree
+buffers and hold cells that the layout adds, which are the 68,410 cells between the
+synthesized engine and the final one.
 
 Slice size
 ----------
@@ -1060,6 +1332,8 @@ and the floorplan keeps a column 48 um wide, which has 500 tracks free of the
 blockages. The grid generator keeps the supply straps out of the column's
 blockage, so above the band all 500 tracks stay free, and the east 48 um of
 ``u_slice1`` and ``u_slice3`` get their supply from the straps to the west.
+In the band the straps do run through the column, up to the slices' edge, and
+the ECO cuts them back (ECO revision).
 
 Timing budgets
 --------------

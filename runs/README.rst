@@ -172,3 +172,58 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 12 to 19
      - not run
      - 110,108
+   * - Overflow try 16, prefetch fences (``top-route.rst``)
+     - hje
+     - global route, not adopted
+     - +2.8
+     - 0
+     - +0.6
+     - 4
+     - not run
+     - 110,108
+   * - DRC at seeds 11 and 12 on the final layouts (``drc-draws.rst``)
+     - both
+     - drc check only
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 19,312 / 110,108
+   * - ECO revision run 1, pins moved, no buffer (``eco-revision.rst``)
+     - hje_eco
+     - routed, extracted
+     - -392.6
+     - -99,707
+     - +9.2
+     - 4,723 before the strap cut, then 2 edges
+     - 1,461, then 0
+     - 110,108
+   * - ECO revision run 3, one driver a pin (``eco-revision.rst``)
+     - hje_eco
+     - routed, extracted
+     - -177.9
+     - -7,536
+     - +9.2
+     - 1 edge
+     - 0
+     - 110,108
+   * - ECO revision run 6, band buffer, channel repeater, cells off the east edge
+       (``eco-revision.rst``)
+     - hje_eco
+     - GDS, partial sign-off (slack fails)
+     - -88.3 (sign-off), -71.9 (flow)
+     - -1,606
+     - +3.8
+     - 0 edges after repair
+     - 0
+     - 110,108
+   * - Top final netlist proved equal to the RTL (``top-equivalence.rst``)
+     - hje
+     - equivalence, every point decided
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 110,108

@@ -89,3 +89,42 @@ two more sit on M7 at a clock leaf near the slices' south edges. Try 13 changed 
 the router ended after 15 rounds whatever the limit. The count moved by up to seven edges
 with each change and reached 0 in none, so the layout stays as run 10, which routed in
 detail with no violation and passed sign-off. The overflow stays listed as open.
+
+Try 16, prefetch fences
+=======================
+
+Try 11's diagnosis held on run 10's placement: of each queue's 256 prefetch flops
+(``head_tuple`` and ``spare_tuple``), 98 to 211 lay outside the channel between its two
+register files, and 56 of ``u_queue_s2``'s and 39 of ``u_queue_s1``'s sat in the next
+queue's channel. Try 16 gave each queue an exclusive region over its channel's rows (the
+register files' facing edges less the 1.08 um halo, y = 2.16 to 29.97 um) and put in its
+group the 256 prefetch flops and the 384 select cells that feed only the head flops, found
+by walking back from each head flop's D pin through cells of fanout one. They fill 68% of
+each region. A first run that took only the first cell back left each bit's select split
+across the region's edge and overflowed 602 edges; that was a fault of the script, and the
+second run took the whole select.
+
+====================== ======== ===========
+At the end of groute   Run 10   Try 16
+====================== ======== ===========
+Overflow (edges)       17       4
+Setup WNS at SS (ps)   +6.0     +2.8
+Hold WNS at FF (ps)    +2.8     +0.6
+Cells                  51,414   54,760
+Hold cells             8,572    11,433
+SLVT share             4.5%     7.3%
+====================== ======== ===========
+
+Every prefetch flop then stayed in its channel, and the band's six edges and the one in the
+column channel went. Four edges remain: two at the south margin under ``u_queue_r1``'s low
+register file (the stream write buses and five of its head outputs going west to the picks)
+and the two M7 clock-leaf edges near the slices' south edges that run 10 has too. Read data
+no longer runs along the margin, but the head outputs now carry the long wires (8,854 to
+29,763 um by placement estimate), and hold repair took 2,861 more cells, most of them on
+scan inputs. The count of a first global route on the same clock-stage database moved by
+two to four edges between reruns, so part of the gain may be the router's spread.
+
+The trial did not reach 0 edges and lost 3.2 ps of setup and 2.2 ps of hold, so by the
+rule set for these trials the layout stays as run 10 and the overflow stays listed, with
+17 edges as the committed figure and 4 as the best seen, caused by the stream write buses
+and the queues' head outputs sharing the south margin under the register files.

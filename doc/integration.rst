@@ -15,8 +15,10 @@ interface*.
 
 The base revision is routed and signed off at both levels. ``make handoff``
 rebuilds what is needed and gathers the views below in ``build/handoff/``,
-with the pin order in ``build/handoff/hje/hje_pins.txt``. The ECO revision is
-not made yet.
+with the pin order in ``build/handoff/hje/hje_pins.txt``. The ECO revision
+(``hje_eco``), which moves the result port to the north edge, is routed and
+proved equal to the RTL, but misses its new budgets on ``m_axis_res_tready``
+and ``m_axis_res_tkeep`` at SS by 88 and 63 ps, so it is not signed off.
 
 Views
 =====
@@ -88,6 +90,11 @@ edges:
        ``test_mode``, ``scan_in``, ``scan_out``
      - 129
      - On M5, clear of the spans under the queue macros
+   * - north (ECO)
+     - ``m_axis_res_*``
+     - 434
+     - On M7 at the north edge, x = 302.4 to 350.0 um, in place of the east
+       pins
 
 The pin placer orders the pins within each edge to suit the logic behind
 them, so the order is read from the final layout and handed over as the pin
@@ -97,6 +104,15 @@ west to east on the others), direction, layer and centre. In the ECO revision th
 north edge above the east slice column, and every other pin stays where it
 is. The registers behind the result port sit at the east end of the band and
 serve both revisions.
+
+In the ECO revision the north pins follow ``eco/north_pins.txt`` from west to
+east: ``tvalid``, ``tready``, then each record's 24 ``tkeep`` bits just west of
+its 192 data bits (record 0 in ``tdata[191:0]``, then record 1). Each pin is a
+0.032 um wide M7 shape on one track of the column, on 434 of its 461 tracks
+that are clear of the reservation and not next to a reserved stripe, so the
+chip reaches them on M7 from the north or through M8. The revision's pin table
+lists the 434 pins that moved with their old and new places
+(``scripts/pin_order.py --base``).
 
 Clocks and resets
 =================
@@ -149,8 +165,10 @@ Power
 The supply pins (``VDD``, ``VSS``) are on M7. They are straps 0.544 um wide
 in pairs, one pair every 6.144 um across the whole engine, with three more
 straps over the slices, all in the part of the M7 pattern that the
-reservation leaves free. The straps stop below the ECO's M7 column on the
-east side.
+reservation leaves free. Above the band the straps stop short of the ECO's
+M7 column on the east side. In the ECO revision the straps in the band under
+that column also end lower, at 68.2 um from the south edge, so that the
+result routes can reach their M7 tracks below the slices.
 
 Static IR drop is held within 3% per rail inside the block, measured from its
 M7 pins. The drops of the two levels add, so the 3% is split into 2% inside a
@@ -174,7 +192,19 @@ no wire of its own in those stripes.
 
 In the base revision an M7 column 48 um wide up the east side, from the top
 of the band to the north edge, is also empty of signals. It is kept for the
-ECO's result routes, so the chip should not plan to use it.
+ECO's result routes, so the chip should not plan to use it. In the ECO
+revision the column carries the 434 result routes on the tracks between the
+reserved stripes, and the stripes stay free as everywhere else, so the chip
+keeps its third of the M7 tracks over the whole block in both revisions.
+
+Between the revisions the chip changes in these ways:
+
+* the result consumer connects at the north edge, over the east 48 um, on M7,
+  instead of at the east edge beside the band on M4 and M6,
+* the ingest neighbours get 50% of the period and the result consumer 55%,
+  in both directions of each handshake,
+* the chip no longer has a route of its own to the east edge for the results,
+  and nothing else moves.
 
 Scan
 ====

@@ -222,19 +222,24 @@ flat-timing-eco:
 	  FLAT_SDC_func=constraints/hje_eco_func.sdc FLAT_SDC_shift=constraints/hje_eco_shift.sdc \
 	  FLAT_LIMITS=signoff/hje_eco.limits.toml
 
-# Views handed to the chip: the top's GDS, LEF, Liberty for each corner, netlist, SPEF,
-# constraints of both modes and its pin order, and the slice's views for flat analysis.
+# Views handed to the chip: each revision's GDS, LEF, Liberty for each corner, netlist, SPEF,
+# constraints of both modes and pin order (the revision's with the pins that moved), and the
+# slice's views for flat analysis, which serve both revisions.
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice $(SLICE_FINAL).gds $(SLICE_FINAL).v
+handoff: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice $(SLICE_FINAL).gds $(SLICE_FINAL).v \
+  $(ECO_FINAL).gds $(ECO_FINAL).v abstract-eco
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/hje $(HANDOFF)/hje_slice
+	@mkdir -p $(HANDOFF)/hje $(HANDOFF)/hje_eco $(HANDOFF)/hje_slice
 	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_VIEWS) constraints/hje_func.sdc \
 	  constraints/hje_shift.sdc $(HANDOFF)/hje/
 	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(SLICE_VIEWS) constraints/hje_slice_func.sdc \
 	  constraints/hje_slice_shift.sdc $(HANDOFF)/hje_slice/
+	cp $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_FINAL).spef $(ECO_VIEWS) constraints/hje_eco_func.sdc \
+	  constraints/hje_eco_shift.sdc $(HANDOFF)/hje_eco/
 	python3 scripts/pin_order.py --def $(TOP_FINAL).def --out $(HANDOFF)/hje/hje_pins.txt
-	@ls $(HANDOFF)/hje $(HANDOFF)/hje_slice
+	python3 scripts/pin_order.py --def $(ECO_FINAL).def --base $(TOP_FINAL).def --out $(HANDOFF)/hje_eco/hje_pins.txt
+	@ls $(HANDOFF)/hje $(HANDOFF)/hje_eco $(HANDOFF)/hje_slice
 
 # Own checks beside sign-off: the four-state reset check of the top RTL and the scan shift
 # through every chain of the stitched netlists. To see the reset check fail, copy rtl/ into

@@ -1,7 +1,7 @@
 # ECO revision of the top, included by the root Makefile after flow/flow.mk. It starts
 # from the base's final top and writes its own folder, apart from the base's stages.
 
-.PHONY: eco-pins eco-repair eco-final
+.PHONY: eco-pins eco-repair eco-final abstract-eco
 
 ECO_FLOW := $(BUILD)/hje_eco
 ECO_SDC := constraints/hje_eco_func.sdc
@@ -35,3 +35,24 @@ $(ECO_FLOW)/final/hje.gds: $(ECO_FLOW)/final/hje.def $(SLICE_FLOW)/final/hje_sli
 eco-pins: $(ECO_FLOW)/pins/hje.odb
 eco-repair: $(ECO_FLOW)/repair/hje.odb
 eco-final: $(ECO_FLOW)/final/hje.odb $(ECO_FLOW)/final/hje.gds
+
+# The revision's views for the chip, written as the base top's are: one corner a session,
+# from constraints without the port drivers
+ECO_ABSTRACT := $(ECO_FLOW)/abstract
+ECO_MODEL_SDC := $(ECO_ABSTRACT)/model.sdc
+ECO_VIEWS := $(ECO_ABSTRACT)/hje.lef $(ECO_ABSTRACT)/hje_slow.lib $(ECO_ABSTRACT)/hje_fast.lib \
+  $(ECO_ABSTRACT)/hje_typical.lib
+
+$(ECO_MODEL_SDC): $(ECO_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_VIEWS) &: $(ECO_FLOW)/final/hje.odb $(ECO_MODEL_SDC) flow/lib/abstract.tcl $(TOP_SETUP)
+	for corner in ss ff tt; do \
+	  FLOW_CORNER=$$corner FLOW_DESIGN=hje FLOW_STAGE=abstract FLOW_BUILD=$(ECO_FLOW) \
+	    FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(ECO_MODEL_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_RUN) -log $(ECO_ABSTRACT)/$$corner.log flow/lib/stage.tcl > /dev/null \
+	    || { tail -20 $(ECO_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+
+abstract-eco: $(ECO_VIEWS)

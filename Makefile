@@ -202,13 +202,14 @@ signoff:
 	$(call judge,equiv-eco,$(MAKE) equiv-eco)
 	$(call judge,check-floorplan-eco,$(MAKE) check-floorplan-eco)
 	$(call judge,flat-timing-eco,$(MAKE) flat-timing-eco)
+	$(call judge,targets-eco,$(MAKE) targets-eco)
 	@echo "verdicts in $(VERDICTS)/all.txt"
 	@! grep -q ': FAIL' $(VERDICTS)/all.txt
 
 # ECO revision: its proof against the RTL, its floorplan and pin targets, and its flat timing,
 # each as for the base top
 ECO_FINAL := $(BUILD)/hje_eco/final/hje
-.PHONY: equiv-eco check-floorplan-eco flat-timing-eco
+.PHONY: equiv-eco check-floorplan-eco flat-timing-eco targets-eco
 
 equiv-eco:
 	$(MAKE) equiv-top TOP_EQUIV_NETLIST=$(ECO_FINAL).v TOP_EQUIV=$(BUILD)/hje_eco/equiv
@@ -221,6 +222,10 @@ flat-timing-eco:
 	$(MAKE) flat-timing FLAT=$(BUILD)/flat_eco FLAT_TOP_NETLIST=$(ECO_FINAL).v FLAT_TOP_SPEF=$(ECO_FINAL).spef \
 	  FLAT_SDC_func=constraints/hje_eco_func.sdc FLAT_SDC_shift=constraints/hje_eco_shift.sdc \
 	  FLAT_LIMITS=signoff/hje_eco.limits.toml
+
+targets-eco:
+	$(MAKE) targets TARGETS=$(BUILD)/targets_eco TARGETS_TOP_SIGNOFF=$(BUILD)/signoff/hje_eco \
+	  TARGETS_TOP_DEF=$(ECO_FINAL).def TARGETS_FLAT=$(BUILD)/flat_eco/summary.txt
 
 # Views handed to the chip: each revision's GDS, LEF, Liberty for each corner, netlist, SPEF,
 # constraints of both modes and pin order (the revision's with the pins that moved), and the

@@ -52,7 +52,8 @@ if {$opened != 1} {
 # The band's M7 straps in the column run up to the slices' edge, and above it a result net
 # can only continue on M7 on the same track. A net on a track over a strap could then never
 # reach M7. The straps' tops are cut back to just above the highest M6 straps that they
-# feed, so that the nets can step onto their tracks in the rows below the slices.
+# feed, with their cuts onto M6, so that the nets can step onto their tracks in the rows
+# below the slices.
 set band_top [tcl::mathfunc::min {*}[lmap slice [instances_of $slice_master] {[$slice getBBox] yMin}]]
 set m6 [[ord::get_db_tech] findLayer M6]
 set m6_top 0
@@ -77,7 +78,14 @@ foreach net {VDD VSS} {
         continue
       }
       if {[$box isVia]} {
-        lappend vias $box
+        # Only the cuts onto M7; the rails' via stacks below stay
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[$via getTopLayer] eq $m7} {
+          lappend vias $box
+        }
       } elseif {[$box getTechLayer] eq $m7} {
         lappend straps $box
       }

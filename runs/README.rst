@@ -227,3 +227,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - --
      - --
      - 110,108
+   * - make signoff from a clean checkout of bcfc118, base frozen (``make-signoff.rst``)
+     - all three
+     - GDS; SIGNOFF PASS at both levels, own checks pass; hje_eco FAIL (grid, IR, record)
+     - +30.5 (base), -88.3 (revision)
+     - 0 (base)
+     - +8.8
+     - 17
+     - 0
+     - 110,108

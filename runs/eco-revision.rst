@@ -60,7 +60,15 @@ Run                                                      Data      tkeep    trea
 6  5, and the band buffer of a driver more than 25 um    +26.7     -51.1    -71.9    -1.6
    west of the column halfway to the column's foot
 7  6, with the repair rounds routing for any gain        +26.7     -51.1    -71.9    -1.6
+8  6, with the rails' via stacks kept (Grid below)       +22.1     -52.0    -79.7    -1.7
+9  8, with tready's input buffer at its track's foot     +17.7     -52.6    -90.2    -1.8
 ======================================================== ========= ======== ======== =========
+
+Two later runs changed the layout again. Run 8 mended the grid (below) and moved tready to
+-79.7 ps and tkeep to -52.0 ps, with the data at +22.1 ps. Run 9 put tready's input buffer
+at the foot of its pin's track instead of beside its loads, to halve the route below the
+channel repeater; tready fell to -90.2 ps, because the buffer then drives 30 um back west
+into the slow gates, so run 9 was not kept and ``make signoff`` builds run 8.
 
 In run 1 the outputs were driven by the base's INVx1 and INVx2 cells beside the old east
 pins, each now at the end of 250 um of route with 80 fF (slew up to 1.1 ns). The
@@ -68,8 +76,7 @@ routed-repair command added 66 buffers and then stopped, since no round could ga
 over wires that cross the slices, where no cell can stand. Run 3 gave each output a strong
 driver. Its data paths still began with 64 um from the flop to the old driver cell at the
 east edge, which run 4 moved back beside the flop, and its route up the column was halved
-by a repeater in the channel between the slice rows. Run 6 is the layout that
-``make signoff`` builds.
+by a repeater in the channel between the slice rows.
 
 The 48 tkeep outputs are copies of ``m_axis_res_tvalid`` and ``out_second``, spread by a
 buffer tree near x = 272 um, 30 um west of the column, so they carry about 200 um more
@@ -90,8 +97,24 @@ route than the data bits:
 the north edge alone takes about 100 ps through two repeaters. Its clock gates sit high in
 the frozen tree, and a registered tready would change the port's cycle behaviour, so the
 miss cannot be cured within the ECO's rules. Three attempts that differ in kind (drivers,
-repeaters with the paths' cells moved and sized, and repair rounds for any gain) leave it at
--71.9 ps, and tkeep at -51.1 ps; both stand in ``signoff/pending``.
+repeaters with the paths' cells moved and sized, and repair rounds for any gain) and a
+fourth on tready's own buffers leave it at -79.7 ps in run 8 (-103.1 ps by sign-off's
+extraction), and tkeep at -52.0 ps (-64.3 ps); both stand in ``signoff/pending``.
+
+Grid of the revision
+--------------------
+
+The whole sign-off run of run 6 in ``make signoff`` (below) failed the grid check::
+
+    fail connected/VDD: 64 pins and shapes are cut off: M3 (305.007um, 68.293um) - (305.097um, 68.327um), ...
+    fail connected/VSS: 68 pins and shapes are cut off: M3 (304.815um, 68.563um) - (304.905um, 68.597um), ...
+
+and so the IR check could not run (``VDD is not in one piece``). The strap cut had removed
+every supply via in the column above 68.2 um, and all 396 of them were the rails' stacks
+from M2 to M5, not cuts onto M7 (there are no M6 straps above 68.0 um). Run 8 removes only
+vias whose top layer is M7, which there are none of, and a run of the grid, ir and slack
+checks on it passed grid (7 of 7) and IR (2 of 2). Its slack at SS read -103.1 ps for tready
+and -64.3 ps for tkeep, and tready also missed by 8.9 ps at TT.
 
 Sign-off of run 6
 -----------------
@@ -117,6 +140,13 @@ floorplan check passes (results north over the column, no M7 blockage left in it
 revision's cells in the north rows), and flat timing across the levels reads setup -91.4 ps
 at SS (the same two port paths) and hold +4.8 ps at FF.
 
-Unchecked here: the revision's IR drop after the strap cut, its DRC and LVS, and its whole
-sign-off, which ``make signoff`` runs (``runs/make-signoff.rst``); its targets script, its
-hand-off views and the release.
+The slice views that the revision uses are the base's own files, the same paths that the
+base's configuration names, rebuilt in ``make signoff`` (sha256, first 16 digits)::
+
+    0190f12301eabc2e  build/hje_slice/abstract/hje_slice.lef
+    22436e65def83241  build/hje_slice/abstract/hje_slice_slow.lib
+    33a4e72bc63d4312  build/hje_slice/abstract/hje_slice_fast.lib
+    3e87a28a82e92853  build/hje_slice/abstract/hje_slice_typical.lib
+    dae684ee3932ec0b  build/hje_slice/final/hje_slice.gds
+
+Not done yet: the release run of the revision.

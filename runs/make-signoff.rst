@@ -55,3 +55,39 @@ the power (49.2 and 331.2 mW), flat timing (+22.1 ps setup at SS, +9.2 ps hold a
 the targets equal run 10's figures. A dry run of ``.ci/run`` in another fresh clone of
 f899daf (empty ``HOME``, only ``PATH`` and the kit's variables set) exited 0 after 18
 minutes.
+
+Third run, commit bcfc118: base frozen
+--------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran in a fresh clone of commit bcfc118 with an empty
+``build/``. This run adds the top's eqcheck proof, the outline goals of both levels, and
+the ECO revision with its own sign-off and checks. It rebuilt both levels and the revision
+to the same layouts as the working build, byte for byte (the final DEFs' sha256 agree:
+slice fdc6ed927e62c222, top f4732e2b2f9451af, revision 36033fa28c1d36d9), and took about
+75 minutes::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: FAIL (SIGNOFF FAIL hje_eco (not signed off): 26 passed; failed: grid, ir, record; open: slack; not applicable: lock, antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: FAIL
+
+The lock check had nothing to compare in the clone, as in CI; in the working checkout it
+passes. Both levels' goals passed, among them the outlines (slice 19,312 um2 against
+19,320, engine 110,108.6 um2 against 110,120), and the record check found the top's
+figures within 2% of ``runs/signoff.csv``. The base's figures are those of run 10 and the
+second run. This commit is the base revision and the ECO's start.
+
+The revision failed its grid check (rail via stacks removed with the cut straps, fixed in
+fd81a45, ``eco-revision.rst``), its IR check (which needs the grid in one piece) and its
+record check (no row yet); its slack is open with the two port misses and flat timing
+fails on them. ``targets-eco`` was added after this run.

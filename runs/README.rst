@@ -236,3 +236,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 17
      - 0
      - 110,108
+   * - ECO revision run 8, whole sign-off with --record (``eco-revision.rst``)
+     - hje_eco
+     - GDS, SIGNOFF OPEN (slack pending)
+     - -103.1
+     - -614
+     - +4.0
+     - 0 edges after repair
+     - 0
+     - 110,108

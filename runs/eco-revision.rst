@@ -140,6 +140,38 @@ floorplan check passes (results north over the column, no M7 blockage left in it
 revision's cells in the north rows), and flat timing across the levels reads setup -91.4 ps
 at SS (the same two port paths) and hold +4.8 ps at FF.
 
+Whole sign-off of run 8
+-----------------------
+
+``signoff run signoff/hje_eco.toml -j 8 --record`` on commit fd81a45 (run 8) ended in 24
+minutes with every check but slack passing and slack open on the pending rows::
+
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.10314 ns (at least 0), m_axis_res_tready to u_merge.u_gate_out.u_icg/ENA; 9 of 26382 endpoints miss
+            fail output_setup/func/SS: -0.064308 ns (at least 0), u_merge.out_second$_DFFE_PP_/QN to m_axis_res_tkeep[35]; 43 of 490 endpoints miss
+            fail setup/func/TT: -0.008905 ns (at least 0), m_axis_res_tready to u_merge.u_gate_out.u_icg/ENA; 2 of 26382 endpoints miss
+    PASS  frozen       4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF OPEN hje_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+
+=============================== ============== ==============
+Figure                          Base top       Revision
+=============================== ============== ==============
+Setup WNS, func, SS             +30.5 ps       -103.1 ps
+Hold WNS, FF                    +8.8 ps        +4.0 ps
+IR drop VDD / VSS               0.59% / 0.51%  0.83% / 0.85%
+Power at TT (workload)          331.2 mW       332.0 mW
+Cells added plus moved          --             1,235 (at most 4,868)
+=============================== ============== ==============
+
+The worst drop moved to the channel repeaters, 434 BUFx12f cells in 48 um of the row
+channel. ``make targets-eco`` then passed on the revision (M7 reservation 33.36%, none of
+its tracks crossed by the result routes, SLVT 4.4%, the per-rail drops and the flat skew),
+and flat timing of the revision read setup -91.3 ps at SS and hold +5.0 ps at FF.
+
 The slice views that the revision uses are the base's own files, the same paths that the
 base's configuration names, rebuilt in ``make signoff`` (sha256, first 16 digits)::
 

@@ -245,3 +245,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 0 edges after repair
      - 0
      - 110,108
+   * - Release runs of both base levels (``release.rst``)
+     - hje_slice, hje
+     - SIGNOFF PASS with --release
+     - +60.4 / +30.5
+     - 0
+     - +9.8 / +8.8
+     - 17 (top)
+     - 0
+     - 19,312 / 110,108

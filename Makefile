@@ -172,12 +172,14 @@ TOP_FINAL := $(BUILD)/hje/final/hje
 VERDICTS := $(BUILD)/verdicts
 
 # $(call judge,NAME,COMMAND) runs COMMAND into VERDICTS/NAME.log and records its verdict.
-# A sign-off run is judged by its last line, the rest by their exit status.
+# A sign-off run is judged by its last line, the rest by their exit status: only SIGNOFF
+# PASS passes, and SIGNOFF OPEN (exit 0, misses all pending) stands as OPEN.
 define judge
 @mkdir -p $(VERDICTS)
 @if $(2) > $(VERDICTS)/$(1).log 2>&1; then status=PASS; else status=FAIL; fi; \
   last=$$(tail -1 $(VERDICTS)/$(1).log); \
-  case "$$last" in SIGNOFF*) status="$$status ($$last)";; esac; \
+  case "$$last" in "SIGNOFF PASS"*) status="$$status ($$last)";; \
+    SIGNOFF*) [ $$status = PASS ] && status=OPEN; status="$$status ($$last)";; esac; \
   echo "$(1): $$status" | tee -a $(VERDICTS)/all.txt
 endef
 
@@ -204,7 +206,7 @@ signoff:
 	$(call judge,flat-timing-eco,$(MAKE) flat-timing-eco)
 	$(call judge,targets-eco,$(MAKE) targets-eco)
 	@echo "verdicts in $(VERDICTS)/all.txt"
-	@! grep -q ': FAIL' $(VERDICTS)/all.txt
+	@! grep -qE ': (FAIL|OPEN)' $(VERDICTS)/all.txt
 
 # ECO revision: its proof against the RTL, its floorplan and pin targets, and its flat timing,
 # each as for the base top

@@ -1,7 +1,7 @@
 # ECO revision of the top, included by the root Makefile after flow/flow.mk. It starts
 # from the base's final top and writes its own folder, apart from the base's stages.
 
-.PHONY: eco-pins eco-repair eco-final abstract-eco
+.PHONY: eco-pins eco-repair eco-final abstract-eco pictures-eco
 
 ECO_FLOW := $(BUILD)/hje_eco
 ECO_SDC := constraints/hje_eco_func.sdc
@@ -56,3 +56,10 @@ $(ECO_VIEWS) &: $(ECO_FLOW)/final/hje.odb $(ECO_MODEL_SDC) flow/lib/abstract.tcl
 	done
 
 abstract-eco: $(ECO_VIEWS)
+
+# The revision's layout picture for runs/, drawn as the base's
+pictures-eco:
+	@mkdir -p $(BUILD)/pictures
+	python3 scripts/layout_picture.py --def $(ECO_FLOW)/final/hje.def --png runs/hje_eco_final.png \
+	  --width $(PICTURE_WIDTH) --log $(BUILD)/pictures/hje_eco.log \
+	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef

@@ -151,9 +151,192 @@ proc buffer_net {net name master location} {
   return $buffer
 }
 
+# The 48 tkeep bits carry two values, each bit a copy of tvalid or of out_second
+# (doc/interface.rst), and the base spread them with a buffer tree west of the column, so
+# that each copy crossed the band and climbed the column on its own. Outputs whose value
+# comes, through buffers only, from one net that eight or more of them share are fanned out
+# in the channel instead: a foot buffer on the shared net under the group's pins below the
+# slices, one riser up the column, and in the channel a fan buffer for every eight of them
+# ahead of their repeaters. The buffers that served only one
+# such output are removed.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc net_sinks {net} {
+  set sinks [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc drop_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The net whose value an output carries, and the buffers on the way that serve this output
+# alone
+proc port_source {net} {
+  set own {}
+  set alone 1
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq {} || ![is_buffer [$driver getInst]]} {
+      return [list $net $own]
+    }
+    set inst [$driver getInst]
+    if {$alone && [net_sinks $net] == 1} {
+      lappend own $inst
+    } else {
+      set alone 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc pin_centre_x {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc new_buffer {name master input output location} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# A removed cell takes its nets along when nothing else is left on them, and gives back
+# its input nets
+proc remove_cell {inst} {
+  upvar #0 removed_cells removed_cells
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+    $iterm disconnect
+    drop_wire $net
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      set inputs [lsearch -all -inline -not -exact $inputs $net]
+    }
+  }
+  dict set removed_cells $inst 1
+  odb::dbInst_destroy $inst
+  return $inputs
+}
+set removed_cells {}
+
+set foot_y [expr {$band_top - round($macro_halo * $dbu) - 2 * $row_height}]
+set sources {}
+foreach port [get_ports -filter "direction == output" m_axis_res_*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  lassign [port_source [$bterm getNet]] source own
+  dict lappend sources [$source getId] [list $bterm $own]
+}
+set fanned {}
+set group_drivers {}
+set wide_nets {}
+set removed 0
+set fan_size 8
+set groups 0
+dict for {source_id members} $sources {
+  if {[llength $members] < $fan_size} {
+    continue
+  }
+  set source [odb::dbNet_getNet $block $source_id]
+  # The shared net's driver now drives the long wire to the foot buffer: one size up
+  set driver [[net_driver $source] getInst]
+  lappend group_drivers $driver
+  if {[regexp {^([A-Za-z0-9]+)(_ASAP7_.*)$} [[$driver getMaster] getName] -> size flavor]
+      && [dict exists $stronger $size]} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $size]$flavor]
+    incr resized
+  }
+  # The old copies go, wires and all
+  set ports {}
+  foreach member $members {
+    lassign $member bterm own
+    drop_wire [$bterm getNet]
+    set upstream {}
+    foreach inst $own {
+      set upstream [remove_cell $inst]
+      incr removed
+    }
+    # then every buffer upstream that no longer drives anything
+    while {[llength $upstream] == 1} {
+      set driver [net_driver [lindex $upstream 0]]
+      if {$driver eq {} || ![is_buffer [$driver getInst]] || [net_sinks [lindex $upstream 0]] > 0} {
+        break
+      }
+      set upstream [remove_cell [$driver getInst]]
+      incr removed
+    }
+    # A port whose net still serves other loads leaves them, with their driver, on a net of
+    # their own
+    set net [$bterm getNet]
+    if {[llength [$net getITerms]] > 0} {
+      set rest [odb::dbNet_create $block eco_result_split_${groups}_[llength $ports]_net]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $rest
+      }
+    }
+    lappend ports [list [pin_centre_x $bterm] $bterm]
+  }
+  set ports [lsort -integer -index 0 $ports]
+  set group_x [expr {([lindex $ports 0 0] + [lindex $ports end 0]) / 2}]
+  drop_wire $source
+  set riser [odb::dbNet_create $block eco_result_riser_${groups}_net]
+  new_buffer eco_result_foot_$groups $strong_buffer $source $riser [list $group_x $foot_y]
+  lappend wide_nets $riser
+  set fans [expr {([llength $ports] + $fan_size - 1) / $fan_size}]
+  for {set fan 0} {$fan < $fans} {incr fan} {
+    set chunk [lrange $ports [expr {$fan * $fan_size}] [expr {($fan + 1) * $fan_size - 1}]]
+    set chunk_x [expr {([lindex $chunk 0 0] + [lindex $chunk end 0]) / 2}]
+    set fan_net [odb::dbNet_create $block eco_result_fan_${groups}_${fan}_net]
+    new_buffer eco_result_fan_${groups}_$fan $strong_buffer $riser $fan_net \
+      [list $chunk_x [expr {$channel_low + ($channel_rows / 2 + $fan) * $row_height}]]
+    foreach item $chunk {
+      lassign $item pin_x bterm
+      set channel_y [expr {$channel_low + ($buffers % $channel_rows) * $row_height}]
+      new_buffer eco_result_channel_$buffers $strong_buffer $fan_net [$bterm getNet] \
+        [list $pin_x $channel_y]
+      lappend fanned $bterm
+      incr buffers
+    }
+  }
+  incr groups
+}
+puts "fanned [llength $fanned] outputs out in the channel in $groups groups, removed $removed buffers"
+
 set outputs {}
 foreach port [get_ports -filter "direction == output" m_axis_res_*] {
   set bterm [$block findBTerm [get_full_name $port]]
+  if {[lsearch -exact $fanned $bterm] >= 0} {
+    continue
+  }
   lappend outputs [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] $bterm]
 }
 foreach item [lsort -integer -index 0 $outputs] {
@@ -185,36 +368,202 @@ foreach item [lsort -integer -index 0 $outputs] {
 }
 
 # tready gets its buffer at the pin, in the strip along the north edge, so that the port's
-# driver sees only a short wire, and a repeater in the channel.
+# driver sees only a short wire, a repeater in the channel, and one at the foot of its track
+# below the slices for the base's gates further west.
 set strip_y [expr {[$core yMax] - round($eco_strip_height * $dbu / 2)}]
+set ready_feeds {}
 foreach port [get_ports -filter "direction == input" m_axis_res_*] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set loads [$net getITerms]
+  drop_wire $net
+  set pin_x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
   set feed [odb::dbNet_create $block eco_result_input_$buffers]
-  foreach iterm $loads {
+  foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $feed
   }
-  set repeater [odb::dbInst_create $block $strong_buffer eco_result_channel_${buffers}_buffer]
-  [$repeater findITerm Y] connect $feed
   set middle [odb::dbNet_create $block eco_result_channel_${buffers}_net]
-  [$repeater findITerm A] connect $middle
-  $repeater setLocation [$pin_box xMin] [expr {$channel_low + ($buffers % $channel_rows) * $row_height}]
-  $repeater setPlacementStatus PLACED
-  set buffer [odb::dbInst_create $block $strong_buffer eco_result_pin_${buffers}_buffer]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $middle
-  $buffer setLocation [$pin_box xMin] $strip_y
-  $buffer setPlacementStatus PLACED
+  set riser [odb::dbNet_create $block eco_result_foot_${buffers}_net]
+  new_buffer eco_result_pin_$buffers $strong_buffer $net $middle [list $pin_x $strip_y]
+  new_buffer eco_result_channel_$buffers $strong_buffer $middle $riser \
+    [list $pin_x [expr {$channel_low + ($buffers % $channel_rows) * $row_height}]]
+  new_buffer eco_result_foot_$buffers $strong_buffer $riser $feed [list $pin_x $foot_y]
+  # The foot repeater drives the loads of the base's input buffer itself
+  foreach iterm [$feed getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      set loads [lmap load [$output getITerms] {expr {[$load getInst] ne $inst ? $load : [continue]}}]
+      remove_cell $inst
+      foreach load $loads {
+        $load disconnect
+        $load connect $feed
+      }
+      odb::dbNet_destroy $output
+    }
+  }
+  lappend ready_feeds $feed
+  lappend wide_nets $middle $riser
   incr buffers
 }
-puts "buffered $buffers result pins, two cells each"
+puts "buffered $buffers result pins"
 
+# The clock gates whose enables tready reaches sit high in the frozen tree and are clocked
+# about 170 ps before the registers. Each gets its own copy of the gates between tready and
+# its enable, placed beside it and fed by the channel repeater's wire down the column, which
+# passes close by; the original gates keep their other loads behind the foot repeater.
+# Buffers on the way are passed by. (Run with the copies behind the foot repeater too, the
+# path was 11 ps slower.)
+proc is_clock_gate {inst} {
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
+proc single_output {inst} {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst findITerm CLK] ne "NULL"} {
+    return {}
+  }
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  return [expr {[llength $outputs] == 1 ? [lindex $outputs 0] : {}}]
+}
+
+# Paths from a net to clock-gate enables through at most three gates, as lists of
+# {gate pin} steps, the shortest for each clock gate
+proc enable_paths {net path} {
+  upvar #0 enable_paths found
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    set pin [[$sink getMTerm] getName]
+    if {[is_clock_gate $inst] && $pin eq "ENA"} {
+      if {![dict exists $found $inst] || [llength [dict get $found $inst]] > [llength $path]} {
+        dict set found $inst $path
+      }
+      continue
+    }
+    set output [single_output $inst]
+    if {$output eq {} || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[is_buffer $inst]} {
+      enable_paths [$output getNet] $path
+    } elseif {[llength $path] < 3} {
+      enable_paths [$output getNet] [concat $path [list [list $inst $pin]]]
+    }
+  }
+}
+
+# A copy's other inputs come from registers beside the original gates. Where their driver
+# lies far from the clock gate, a small buffer beside the driver takes the long wire, so
+# that the original paths see no more load than before.
+set side_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set side_buffers {}
+set side_far [expr {round(10.0 * $dbu)}]
+proc side_input {net gate} {
+  upvar #0 side_buffers side_buffers side_buffer side_buffer
+  if {[dict exists $side_buffers [$net getName]]} {
+    return [dict get $side_buffers [$net getName]]
+  }
+  set driver [net_driver $net]
+  lassign [$gate getLocation] gate_x gate_y
+  if {$driver ne {}} {
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $::side_far} {
+      set name eco_ready_side_[dict size $side_buffers]
+      set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      drop_wire $net
+      new_buffer $name $side_buffer $net $output [list $x $y]
+      dict set side_buffers [$net getName] $output
+      return $output
+    }
+  }
+  drop_wire $net
+  return $net
+}
+
+set copies 0
+foreach feed $ready_feeds {
+  set enable_paths {}
+  enable_paths $feed {}
+  set riser [[[[net_driver $feed] getInst] findITerm A] getNet]
+  dict for {gate path} $enable_paths {
+    set input $riser
+    foreach step $path {
+      lassign $step inst pin
+      set copy [odb::dbInst_create $block [$inst getMaster] eco_ready_copy_$copies]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set name [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {$name eq $pin} {
+          [$copy findITerm $name] connect $input
+        } elseif {[$iterm isOutputSignal]} {
+          set output [odb::dbNet_create $block eco_ready_copy_${copies}_net]
+          [$copy findITerm $name] connect $output
+        } else {
+          [$copy findITerm $name] connect [side_input $net $gate]
+        }
+      }
+      $copy setLocation {*}[$gate getLocation]
+      $copy setPlacementStatus PLACED
+      set input $output
+      incr copies
+    }
+    # The clock gate itself stays as it is: only its enable's net changes
+    set enable [$gate findITerm ENA]
+    drop_wire [$enable getNet]
+    $gate setDoNotTouch 0
+    $enable disconnect
+    $enable connect $input
+    $gate setDoNotTouch 1
+    puts "[$gate getName]: own copy of [llength $path] gates"
+  }
+}
+
+# The registers behind the fanned groups (tvalid and out_second) also feed logic near by
+# and, since the copies above, a buffer for them: those loads move behind a buffer of their
+# own, so that the register drives only the shared net's driver and that buffer.
+set isolated 0
+foreach driver $group_drivers {
+  foreach input [$driver getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set net [$input getNet]
+    set others [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && $iterm ne $input ? $iterm : [continue]}
+    }]
+    if {[llength $others] < 2} {
+      continue
+    }
+    set rest [odb::dbNet_create $block eco_result_apart_${isolated}_net]
+    drop_wire $net
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $rest
+    }
+    new_buffer eco_result_apart_$isolated $side_buffer $net $rest [[[net_driver $net] getInst] getLocation]
+    incr isolated
+  }
+}
+puts "$isolated group registers' other loads moved behind a buffer"
+
+# The long wires that one net alone takes up the column (tready's two and the risers) get a
+# rule of three times the spacing on M6 and M7, to cut their coupling to the bus around
+# them. The router keeps at least the next track clear beside them (their neighbours run
+# 128 nm away, centre to centre, where the bus has them at 64 nm) but not the full spacing;
+# a rule of twice the width was drawn at the default width.
+create_ndr -name eco_result_spaced -spacing {M6:M7 *3}
+foreach net $wide_nets {
+  assign_ndr -ndr eco_result_spaced -net [$net getName]
+}
+puts "[llength $wide_nets] nets kept apart"
+
+# The base cells that the steps above removed leave the list of locked cells
+set locked [lmap inst $locked {expr {[dict exists $removed_cells $inst] ? [continue] : $inst}}]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -17,8 +17,8 @@ The base revision is routed and signed off at both levels. ``make handoff``
 rebuilds what is needed and gathers the views below in ``build/handoff/``,
 with the pin order in ``build/handoff/hje/hje_pins.txt``. The ECO revision
 (``hje_eco``), which moves the result port to the north edge, is routed and
-proved equal to the RTL, but misses its new budgets on ``m_axis_res_tready``
-and ``m_axis_res_tkeep`` at SS by 88 and 63 ps, so it is not signed off.
+proved equal to the RTL, but misses its new budget on ``m_axis_res_tready``
+at SS by 7.4 ps, so it is not signed off.
 
 Views
 =====

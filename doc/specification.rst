@@ -906,17 +906,21 @@ track, so the step cuts those straps, their vias and the supply pins on them
 back to just above the highest M6 straps that they feed. The second step moves
 the cells that the base placed beside the east-edge pins back beside their
 drivers, one size up, and gives each output a strong buffer in the band and a
-repeater in the channel between the slice rows, and ``m_axis_res_tready`` a
-buffer at its pin and a repeater in the channel. It then repairs on extracted
-parasitics and fills. The third writes the final database and views.
+repeater in the channel between the slice rows. Outputs that carry one value
+(tvalid with ``tkeep[23:0]``, and ``tkeep[47:24]``) are fanned out in the
+channel instead, over one wire up the column for each group. ``m_axis_res_tready``
+gets a buffer at its pin, a repeater in the channel and one at the foot of its
+track, and the two clock gates whose enables it reaches get their own copies of
+the gates in between, beside them. It then repairs on extracted parasitics and
+fills. The third writes the final database and views.
 
-Two paths miss the revision's budgets. ``m_axis_res_tready`` feeds the enables
+One path misses the revision's budgets. ``m_axis_res_tready`` feeds the enables
 of the merge's output and skid clock gates, which the tree clocks about 170 ps
-before the registers, so the 55% budget leaves 123 ps from the pin, and the
-route from the north edge takes about 100 ps of it. The tkeep outputs, copies
-of two flops spread by a buffer tree west of the column, miss by about 60 ps.
-A cure needs the clock tree or the RTL changed, which the ECO may not do
-(runs record ECO revision, result port north).
+before the registers, so the 55% budget leaves about 138 ps from the pin to the
+enable, and the 250 um route down the column with the gates' own copies takes
+about 145 ps of sign-off's timing: it misses by 7.4 ps at SS. Closing it needs
+the clock tree or the RTL changed, which the ECO may not do (runs record ECO
+revision, result port north).
 
 Clocking
 --------

@@ -254,3 +254,49 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 17 (top)
      - 0
      - 19,312 / 110,108
+   * - make signoff from a clean checkout of 9325649 (``make-signoff.rst``)
+     - all three
+     - GDS; SIGNOFF PASS at both levels, own checks pass; hje_eco OPEN (run 8 rebuilt
+       byte for byte), flat-timing-eco fails
+     - +30.5 (base), -103.1 (revision)
+     - 0 (base)
+     - +8.8
+     - 17
+     - 0
+     - 110,108
+   * - ECO run 12, sign-off of slack, frozen and electrical (``eco-revision.rst``)
+     - hje_eco
+     - GDS; slack open, frozen and electrical pass
+     - -27.0
+     - -85
+     - +4.1
+     - 0 edges after repair
+     - not run
+     - 110,108
+   * - ECO run 14, whole sign-off (``eco-revision.rst``)
+     - hje_eco
+     - GDS; SIGNOFF FAIL on two stale pending rows and the record
+     - -20.3
+     - -51
+     - +3.9
+     - 0 edges after repair
+     - 0
+     - 110,108
+   * - ECO run 17, whole sign-off with --record (``eco-revision.rst``)
+     - hje_eco
+     - GDS; SIGNOFF OPEN (tready slack pending)
+     - -7.4
+     - -25
+     - +3.6
+     - 0 edges after repair
+     - 0
+     - 110,108
+   * - ECO run 18, sign-off of slack (``eco-revision.rst``), not kept
+     - hje_eco
+     - GDS; slack open
+     - -9.6
+     - -35
+     - +4.2
+     - 0 edges after repair
+     - not run
+     - 110,108

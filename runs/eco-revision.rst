@@ -96,10 +96,11 @@ route than the data bits:
 ``m_axis_res_tready`` has 123 ps from the pin to the clock-gate enables, and the route from
 the north edge alone takes about 100 ps through two repeaters. Its clock gates sit high in
 the frozen tree, and a registered tready would change the port's cycle behaviour, so the
-miss cannot be cured within the ECO's rules. Three attempts that differ in kind (drivers,
+miss cannot be cured by the port's own buffers. Three attempts that differ in kind (drivers,
 repeaters with the paths' cells moved and sized, and repair rounds for any gain) and a
-fourth on tready's own buffers leave it at -79.7 ps in run 8 (-103.1 ps by sign-off's
-extraction), and tkeep at -52.0 ps (-64.3 ps); both stand in ``signoff/pending``.
+fourth on tready's own buffers left it at -79.7 ps in run 8 (-103.1 ps by sign-off's
+extraction), and tkeep at -52.0 ps (-64.3 ps). Runs 10 to 16 (below) then changed the
+logic's layout behind the port, within what the frozen check allows.
 
 Grid of the revision
 --------------------
@@ -181,4 +182,151 @@ base's configuration names, rebuilt in ``make signoff`` (sha256, first 16 digits
     3e87a28a82e92853  build/hje_slice/abstract/hje_slice_typical.lib
     dae684ee3932ec0b  build/hje_slice/final/hje_slice.gds
 
-Not done yet: the release run of the revision.
+Runs 10 to 16: the copies fanned out in the channel, and tready's own gates
+-----------------------------------------------------------------------------
+
+These runs were made at four threads, as ``make`` runs the steps, on the base's final top as
+``make signoff`` rebuilt it from commit bcfc118 (the same layout as run 10). Run 8's paths
+pointed at the logic behind the port rather than at the port's buffers:
+
+- The 48 tkeep bits and tvalid carry two values (``tkeep[23:0]`` and tvalid are one
+  register's output, ``tkeep[47:24]`` another's), yet the base spread them with a buffer
+  tree west of the column, so that each copy crossed the band and climbed the column on
+  its own, behind three or four buffers of the tree.
+- tready's route came down the column to the base's input buffer at x = 273 um, 30 um west
+  of the column, and went back east 37 um to the two clock gates (x = 310 um), through the
+  original gates placed beside the merge's registers.
+
+The repair step (``eco/repair.tcl``) now does four things more, each a change that the
+frozen check's logic rule allows (buffers, sizes and cloned gates):
+
+- Outputs whose value comes, through buffers alone, from one net that eight or more of them
+  share are fanned out in the channel: a foot buffer on the shared net below the slices
+  under the group's pins, one riser up the column, a fan buffer in the channel for each
+  eight outputs, then each output's own channel repeater. The buffers that served one such
+  output alone are removed (49), the shared net's driver goes one size up, and the
+  register behind it drives only that driver and one buffer for its other loads.
+- tready gets a third repeater at the foot of its track below the slices, which drives the
+  base input buffer's loads itself (that buffer is removed).
+- Each clock gate whose enable tready reaches through at most three gates gets its own copy
+  of those gates, placed beside it (two copies for ``u_merge.u_gate_out.u_icg``, two for
+  ``u_merge.u_gate_skid.u_icg``). From run 17 on, the copies hang on the channel
+  repeater's wire down the column, which passes close by, and the foot repeater keeps the
+  original gates alone. The copies' other inputs come from registers 40 um away, each
+  through a small buffer beside its register, so that the original paths see no more load.
+- tready's two long wires and the two risers get a routing rule of three times the
+  spacing on M6 and M7.
+
+Figures at SS from the flow's own extraction (worst path of each kind; TNS of all paths):
+
+========================================================== ======= ======= ======= ========
+Run                                                        Data    tkeep   tready  TNS (ns)
+========================================================== ======= ======= ======= ========
+10  copies fanned (with a trunk buffer beside the shared   --      -87.6   -99.5   -2.67
+    net's driver), tready's foot repeater and gate copies
+11  10 without the trunk, the driver one size up, the      --      -17.7   -45.7   -0.53
+    copies' side inputs buffered, tready's base input
+    buffer removed
+12  11, and the tvalid port's net split (below); a rule    --      -3.2    -16.9   -0.07
+    of twice the width and spacing on the four long wires
+13  12, and a second foot repeater for the original gates  --      +28.9   -14.5   -0.03
+14  13 with a rule of three times the spacing alone, and   +26.1   +21.2   -11.0   -0.02
+    the tvalid register's other loads behind a buffer
+15  14, and tready's pin with two empty tracks on each     +24.9   +14.6   -18.4   -0.05
+    side, kept by M7 blockages over the north slices
+16  14 without the spacing rule                            +22.0   +15.8   -31.6   -0.09
+17  14 with the gate copies fed straight from the channel  +8.1    +20.5   +0.6    0
+    repeater's wire, the foot repeater keeping the
+    original gates alone
+18  17 with the foot repeater beside the clock gates       +18.8   +23.5   +1.0    0
+========================================================== ======= ======= ======= ========
+
+Run 10's copies took their side inputs straight from the registers, so that tvalid's
+register drove a 40 um wire more (134 ps from clock to output), and the trunk buffer added a
+stage. In runs 10 and 11 the tvalid port kept the base's buffer as a second driver beside its
+new repeater, since that buffer also fed other loads; its 416 ps slew at the pin showed it,
+and run 12 moves those loads with their driver onto a net of their own before the repeater
+joins the port's net. A sign-off run of slack, frozen and electrical on run 12 (``--only``,
+its own ``--out``) read tready at -27.0 ps at SS and tkeep at -2.4 ps, with TT passing, and
+the frozen check passing with the gate copies in place (4 of 4).
+
+Variants of run 13 that were not kept: a BUFx16f for the long wires' drivers (the routed
+repair sized them back to BUFx12f, -14.2 ps); three times the width (-21.9 ps, the wire's
+capacitance rose); the foot repeater beside the clock gates instead of under its track
+(-21.6 ps). The final DEF showed that the width rule had not been drawn: the router laid
+those M7 wires at the default width (marked TAPER). With the spacing rule alone (run 14)
+their neighbours run two tracks away, 128 nm centre to centre, where the bus has them
+64 nm apart, though not at the full spacing asked; run 16 shows what that is worth. Run 15
+kept tready's wire alone on the north slices (-18.8 ps with the blockages down to
+the band), but its wire over the south slices moved a track east, beside another net at
+64 nm.
+
+A whole sign-off run on run 14 read tready at -20.3 ps at SS, with tkeep and TT passing;
+it failed on the two pending rows that no longer failed (tkeep and TT) and on the record
+check, whose figures were still run 8's, and its layout was not committed.
+
+Run 17 takes the foot repeater out of the copies' path: it cost a stage, and the copies
+lie beside the wire's lower end anyway. That gained 11.6 ps on the clock-gate enables in
+the flow's figures. A sign-off run of slack, frozen and electrical on it read -7.4 ps at SS
+on four endpoints (the output and skid gates' enables, the tvalid register and
+``skid_second``), TT and tkeep passing, frozen and electrical passing. Run 18 moved the foot
+repeater beside the clock gates, which lie closer to the original gates too: the flow read
++1.0 ps, but sign-off read -9.6 ps (the tvalid register), so run 17 is kept. The data bits'
+figure fell from +26 to +8 ps in run 17, since the routed repair sized one bit's band and
+channel buffers down (BUFx4f); they pass at sign-off.
+
+The tvalid register's input path carries three cells that the base's hold repair added
+for tready's short route at the east edge (``hold16689``, ``hold19332``, ``hold20018``,
+since sized up by the routed repair). With the pin north, that input has 77 ps of hold
+slack at FF in run 17 (the flow's figures, with the 10 ps port margin), so the cells could
+go; that was not tried, and it would not reach the clock gates' enables.
+
+The tkeep figures move by up to 20 ps between runs that change only tready's side, since
+the risers and the fans' routes change with them. Sign-off's slack check reads the long
+single wires about 10 ps slower a segment than the flow does: the parasitics agree within
+5% (tready's riser: 14.9 fF, 11.7 of them coupling, and 1,723 ohm in sign-off's
+extraction; 15.7 fF, 11.3 and 1,715 ohm in the flow's), so the difference lies in how the
+coupling counts in the delay.
+
+Whole sign-off of run 14
+------------------------
+
+``signoff run signoff/hje_eco.toml -j 8 --record`` on commit d123cb3 (run 17) ended in 26
+minutes with every check but slack passing and slack open on the pending row::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.00744 ns (at least 0), m_axis_res_tready to u_merge.u_gate_out.u_icg/ENA; 4 of 26382 endpoints miss, by 0.02521 ns in all
+    PASS  frozen       4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF OPEN hje_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+
+=============================== ============== ============== ==============
+Figure                          Base top       Run 8          Run 17
+=============================== ============== ============== ==============
+Setup WNS, func, SS             +30.5 ps       -103.1 ps      -7.4 ps
+Output setup, func, SS          --             -64.3 ps       +8.6 ps
+Setup WNS, func, TT             --             -8.9 ps        +72.6 ps
+Hold WNS, FF                    +8.8 ps        +4.0 ps        +3.6 ps
+IR drop VDD / VSS               0.59% / 0.51%  0.83% / 0.85%  0.84% / 0.85%
+Power at TT (workload)          331.2 mW       332.0 mW       332.0 mW
+Cells added / removed           --             874 / 0        873 / 50
+Cells moved / resized           --             361 / 357      363 / 766
+Nets rerouted                   --             2,036          2,303
+Cells added plus moved          --             1,235          1,236 (at most 4,868)
+=============================== ============== ============== ==============
+
+The frozen check finds the ports, the logic, the clock tree and the outline unchanged
+(0 changes each): the gate copies pass as cloned gates, no flop is added, and every clock
+buffer and clock gate stays as placed. The routing check notes that the nets with the
+spacing rule were held to the LEF's spacing, not to the rule's. ``make equiv-eco`` proved
+the final netlist equal to the RTL (EQUIVALENT, 3,659 compare points, none open, 12 s),
+``make check-floorplan-eco`` and ``make targets-eco`` passed (SLVT 5.1%, M7 reservation
+33.36% with none of its tracks crossed, drop summed per rail 6.77 mV VDD and 6.26 mV VSS),
+and ``make flat-timing-eco`` read setup -31.8 ps at SS on ``tdata[239]`` and hold +4.5 ps at
+FF. Flat timing counts the port budgets from the mean clock arrival over the slices'
+registers too (336.0 ps against the top's 369.5, ``targets-eco``), so it asks for the
+outputs about 35 to 40 ps sooner than the top-level run, at which they pass by 8.6 ps; it
+stays in ``signoff/pending``.

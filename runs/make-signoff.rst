@@ -91,3 +91,32 @@ The revision failed its grid check (rail via stacks removed with the cut straps,
 fd81a45, ``eco-revision.rst``), its IR check (which needs the grid in one piece) and its
 record check (no row yet); its slack is open with the two port misses and flat timing
 fails on them. ``targets-eco`` was added after this run.
+
+Fourth run, commit 9325649: the revision's run 8
+------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of commit 9325649 with an empty ``build/``
+took 77 minutes. It rebuilt the slice, the top and the ECO revision's run 8 byte for byte
+(final DEFs: slice fdc6ed927e62c222, top f4732e2b2f9451af, revision 3d29cc349f6a7112, the
+last equal to the working build's run 8)::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: PASS (SIGNOFF OPEN hje_eco (not signed off): 29 passed; open: slack; not applicable: lock, antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: FAIL
+    targets-eco: PASS
+
+The revision's slack was open on its pending rows (tready -103.1 ps at SS and -8.9 ps at
+TT, tkeep -64.3 ps), as in run 8's own record. The verdict line then read PASS for a run
+that ended SIGNOFF OPEN, since it went by the exit status; from commit 1f865f4 such a run
+reads OPEN and fails the target.

@@ -300,3 +300,22 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 0 edges after repair
      - not run
      - 110,108
+   * - make signoff from a clean checkout of a5ecd09 (``make-signoff.rst``)
+     - all three
+     - GDS; SIGNOFF PASS at both levels, own checks pass; hje_eco OPEN (run 17 rebuilt
+       byte for byte), flat-timing-eco fails
+     - +30.5 (base), -7.4 (revision)
+     - 0 (base), -25 (revision)
+     - +8.8 (base), +3.6 (revision)
+     - 17 (base)
+     - 0
+     - 110,108
+   * - Release run of the revision (``release.rst``)
+     - hje_eco
+     - SIGNOFF FAIL with --release (slack, tready)
+     - -7.4
+     - -25
+     - +3.6
+     - 0 edges after repair
+     - 0
+     - 110,108

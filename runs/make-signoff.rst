@@ -120,3 +120,32 @@ The revision's slack was open on its pending rows (tready -103.1 ps at SS and -8
 TT, tkeep -64.3 ps), as in run 8's own record. The verdict line then read PASS for a run
 that ended SIGNOFF OPEN, since it went by the exit status; from commit 1f865f4 such a run
 reads OPEN and fails the target.
+
+Fifth run, commit a5ecd09: the revision's run 17
+-------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of commit a5ecd09 with an empty ``build/``
+took 70 minutes. It rebuilt all three layouts byte for byte (final DEFs: slice
+fdc6ed927e62c222, top f4732e2b2f9451af, revision ce034590d7888cb4, the last equal to the
+working build's run 17)::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: OPEN (SIGNOFF OPEN hje_eco (not signed off): 29 passed; open: slack; not applicable: lock, antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: FAIL
+    targets-eco: PASS
+
+The revision's slack is open on its one pending row (tready, -7.4 ps at SS), its record
+check passed against run 17's figures (19 of 19), and flat timing of the revision fails
+as pending (setup -31.8 ps at SS on result outputs). The target failed, as it must while a
+level is not at SIGNOFF PASS.

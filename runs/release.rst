@@ -13,6 +13,19 @@ The lock check passed in both, as did the record check against ``runs/signoff.cs
 (17 and 18 figures). The slice run took about 10 minutes and the top's 25. DRC read the
 default sample (44 of 216 and 231 of 1,152 windows), as in every run.
 
-The ECO revision's release run has not been made. With its slack open on the two port
-misses in ``signoff/pending`` it cannot pass the release bars, so release 1.0 is not
-declared.
+The base's release runs were not repeated on the later commits: its layouts, sign-off
+configurations and pending rows are unchanged since c8a2eaf, and ``make signoff`` on
+a5ecd09 rebuilt both levels byte for byte with SIGNOFF PASS.
+
+The ECO revision's release run was made in the working checkout at commit 55e752d, on
+run 17 as ``make signoff`` on a5ecd09 rebuilds it (the same final DEF), in
+``build/signoff_release/hje_eco`` at ``-j 8``, in 28 minutes::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.00744 ns (at least 0), m_axis_res_tready to u_merge.u_gate_out.u_icg/ENA; 4 of 26382 endpoints miss, by 0.02521 ns in all
+    SIGNOFF FAIL hje_eco (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults
+
+Under the release bars the pending row no longer stands, so the tready miss fails the run.
+Every other check passed, the lock and the record check (against run 17's figures) among
+them. Release 1.0 therefore holds the base revision signed off and the ECO revision from
+its best routed database, not signed off, as the README states.

@@ -11,6 +11,7 @@ proc hook_loaded {} {
 
 # Extraction, repair and incremental routing on a routed database, in one command of the
 # router's own
-proc hook_repair_routed {hold_margin rules} {
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc hook_repair_routed {hold_margin rules {setup_margin 0}} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
 }

@@ -178,19 +178,32 @@ set ports [get_ports m_axis_res_*]
 if {[llength $order] != [llength $ports]} {
   error "the pin order file names [llength $order] pins, the result port has [llength $ports]"
 }
-if {[llength $order] > [llength $free_tracks]} {
-  error "[llength $order] result pins for [llength $free_tracks] free M7 tracks"
-}
-puts "[llength $order] result pins on [llength $free_tracks] free M7 tracks"
 
-set step [expr {double([llength $free_tracks]) / [llength $order]}]
+# tready runs alone down the column beside the bus, so its pin gets a lane of empty tracks
+# on each side, which the repair step keeps empty beside its wires over the slices.
+set inputs [lmap port [get_ports -filter "direction == input" m_axis_res_*] {get_full_name $port}]
+set lane_tracks [expr {2 * $ready_lane_tracks * [llength $inputs]}]
+if {[llength $order] + $lane_tracks > [llength $free_tracks]} {
+  error "[llength $order] result pins and $lane_tracks lane tracks for [llength $free_tracks] free M7 tracks"
+}
+puts "[llength $order] result pins on [llength $free_tracks] free M7 tracks, $lane_tracks kept empty beside tready"
+
+set step [expr {double([llength $free_tracks] - $lane_tracks) / [llength $order]}]
 set index 0
+set shift 0
 foreach name $order {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "no port $name"
   }
-  set x [lindex $free_tracks [expr {int($index * $step)}]]
+  set lane [expr {[lsearch -exact $inputs $name] >= 0}]
+  if {$lane} {
+    incr shift $ready_lane_tracks
+  }
+  set x [lindex $free_tracks [expr {int($index * $step) + $shift}]]
+  if {$lane} {
+    incr shift $ready_lane_tracks
+  }
   place_pin -pin_name $name -layer $result_pin_layer \
     -location [list [expr {double($x) / $dbu}] [expr {double($die_top) / $dbu}]] -force_to_die_boundary
   set wire [[$bterm getNet] getWire]

@@ -120,7 +120,12 @@ puts "resized $resized of them"
 # alike.
 set column_left [expr {[[$block getDieArea] xMax] - round($eco_column_width * $dbu)}]
 set far_from_column [expr {round(25.0 * $dbu)}]
-set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# The new buffers are SLVT. Flat timing counts the port budgets from the mean clock arrival
+# over the slices' registers too, which lies about 33 ps before the top's own, and with LVT
+# buffers the outputs missed it by up to 18 ps (ECO run 19). Their leakage (82 nW each at
+# TT, against 8 nW) is under 0.1 mW for all of them.
+set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set core [$block getCoreArea]
 set slices [instances_of $slice_master]
 set band_top [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMin}]]
@@ -339,6 +344,8 @@ foreach port [get_ports -filter "direction == output" m_axis_res_*] {
   }
   lappend outputs [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] $bterm]
 }
+set register_far [expr {round(10.0 * $dbu)}]
+set moved_to_registers [llength $moved_cells]
 foreach item [lsort -integer -index 0 $outputs] {
   set bterm [lindex $item 1]
   set net [$bterm getNet]
@@ -356,8 +363,29 @@ foreach item [lsort -integer -index 0 $outputs] {
   }
   set pin_x [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {([$pin_x xMin] + [$pin_x xMax]) / 2}]
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  if {$driver_x < $column_left - $far_from_column} {
+  # The base left some of the inverters after the output registers by the old east pins,
+  # 20 to 40 um from their register, whose output then crawled over that wire (116 ps
+  # from clock to output for tdata[205]). Such an inverter, when it drives only the port,
+  # moves beside its register, with the band buffer beside it.
+  set inst [$driver getInst]
+  set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set source {}
+  if {[llength $inputs] == 1 && [llength [$net getITerms]] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+    set source [net_driver [[lindex $inputs 0] getNet]]
+  }
+  set beside_register 0
+  if {$source ne {} && [[$source getInst] findITerm CLK] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lassign [[$source getInst] getLocation] source_x source_y
+    if {abs($x - $source_x) + abs($y - $source_y) > $register_far} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation $source_x $source_y
+      lappend moved_cells $inst
+      set beside_register 1
+    }
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  if {!$beside_register && $driver_x < $column_left - $far_from_column} {
     set driver_x [expr {($driver_x + $pin_x) / 2}]
     set driver_y [expr {($driver_y + $band_top) / 2}]
   }
@@ -366,12 +394,14 @@ foreach item [lsort -integer -index 0 $outputs] {
   buffer_net $net eco_result_channel_$buffers $strong_buffer [list $pin_x $channel_y]
   incr buffers
 }
+puts "moved [expr {[llength $moved_cells] - $moved_to_registers}] inverters beside their output registers"
 
 # tready gets its buffer at the pin, in the strip along the north edge, so that the port's
 # driver sees only a short wire, a repeater in the channel, and one at the foot of its track
 # below the slices for the base's gates further west.
 set strip_y [expr {[$core yMax] - round($eco_strip_height * $dbu / 2)}]
 set ready_feeds {}
+set lane_nets {}
 foreach port [get_ports -filter "direction == input" m_axis_res_*] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
@@ -404,6 +434,7 @@ foreach port [get_ports -filter "direction == input" m_axis_res_*] {
   }
   lappend ready_feeds $feed
   lappend wide_nets $middle $riser
+  lappend lane_nets $middle $riser
   incr buffers
 }
 puts "buffered $buffers result pins"
@@ -491,7 +522,13 @@ foreach feed $ready_feeds {
     set input $riser
     foreach step $path {
       lassign $step inst pin
-      set copy [odb::dbInst_create $block [$inst getMaster] eco_ready_copy_$copies]
+      # in SLVT, like the buffers before them
+      set master [$inst getMaster]
+      set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_SL]]
+      if {$fast ne "NULL"} {
+        set master $fast
+      }
+      set copy [odb::dbInst_create $block $master eco_ready_copy_$copies]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set name [[$iterm getMTerm] getName]
@@ -570,10 +607,80 @@ foreach inst $locked {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+# tready's two long wires, once routed, get a lane of their own: four empty M7 tracks on
+# each side where they cross the slices, since the bus's wires two tracks away made up three
+# quarters of their capacitance. M7 blockages keep the lanes while the wires that lay in
+# them are routed again, and go once the router is done, so that the column keeps no
+# blockage. (A spacing rule that wide instead sent the riser round by the column's east
+# edge, through 46 um of M6, since the bus's wires below the channel had filled the tracks
+# beside it.)
+proc m7_runs {net min_length} {
+  set runs {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"
+        && [$shape yMax] - [$shape yMin] >= $min_length} {
+      lappend runs [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]]
+    }
+  }
+  return $runs
+}
+
+set m7 [[ord::get_db_tech] findLayer M7]
+set track_pitch [$m7 getPitch]
+set half_width [expr {[$m7 getWidth] / 2}]
+set rule_gap [expr {3 * [$m7 getSpacing] + $half_width}]
+set lane_blockages {}
+foreach net $lane_nets {
+  foreach run [m7_runs $net [expr {round(20.0 * $dbu)}]] {
+    lassign $run lane_x low high
+    foreach side {-1 1} {
+      set near [expr {$lane_x + $side * $rule_gap}]
+      set far [expr {$lane_x + $side * ($ready_lane_tracks * $track_pitch + $half_width)}]
+      lappend lane_blockages [odb::dbObstruction_create $block $m7 \
+        [expr {min($near, $far)}] $low [expr {max($near, $far)}] $high]
+    }
+    puts [format "%s: lane at x %.3f um from y %.1f to %.1f um" [$net getName] \
+      [expr {double($lane_x) / $dbu}] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+  }
+}
+global_route -start_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [lsearch -exact $lane_nets $net] >= 0} {
+    continue
+  }
+  set crosses 0
+  foreach run [m7_runs $net 0] {
+    lassign $run x low high
+    foreach blockage $lane_blockages {
+      set box [$blockage getBBox]
+      if {$x > [$box xMin] - $half_width && $x < [$box xMax] + $half_width
+          && $high > [$box yMin] && $low < [$box yMax]} {
+        set crosses 1
+      }
+    }
+  }
+  if {$crosses} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "$rerouted nets routed again out of tready's lanes"
+global_route -end_incremental
+detailed_route -output_drc $reports/drc_lanes.rpt -verbose 1
+
 if {![llength [info commands ::hook_repair_routed]]} {
   error "the tool layer gives no repair of a routed database (hook_repair_routed)"
 }
-hook_repair_routed $hold_margin $platform_dir/rcx_patterns.rules
+hook_repair_routed $hold_margin $platform_dir/rcx_patterns.rules $eco_setup_margin
+foreach blockage $lane_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 check_antennas -report_file $reports/antenna.rpt
 
 filler_placement $fill_cells

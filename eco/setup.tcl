@@ -18,6 +18,14 @@ set base_spef $::env(ECO_BASE_SPEF)
 set pin_order_file $::env(ECO_PIN_ORDER)
 set result_pin_layer M7
 
+# Empty M7 tracks on each side of tready's pin
+set ready_lane_tracks 4
+
+# Setup slack (ps) that the routed repair aims for. Sign-off's extraction reads the long
+# single wires in the column up to 10 ps slower than the flow's, and the paths from tready
+# through the base's gates move by as much between runs that reroute the column.
+set eco_setup_margin 10
+
 # The clock tree and the clock gates stay exactly as placed
 proc keep_clock_tree {} {
   set count 0

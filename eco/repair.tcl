@@ -126,6 +126,12 @@ set far_from_column [expr {round(25.0 * $dbu)}]
 # buffers the outputs missed it by up to 18 ps (ECO run 19). Their leakage (82 nW each at
 # TT, against 8 nW) is under 0.1 mW for all of them.
 set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+
+# Except the data outputs' repeaters in the channel. Some 400 of them share 48 um of the
+# channel, where the static drop is highest, and in SLVT their internal power raised it
+# from 0.84% to 1.12% of VDD (ECO run 21), over the top's 1%. The data outputs have the
+# margin for LVT there.
+set channel_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set core [$block getCoreArea]
 set slices [instances_of $slice_master]
 set band_top [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMin}]]
@@ -253,6 +259,9 @@ proc remove_cell {inst} {
 }
 set removed_cells {}
 
+# Long wires that run alone up the column get a lane of their own once routed (below)
+set lane_nets {}
+
 set foot_y [expr {$band_top - round($macro_halo * $dbu) - 2 * $row_height}]
 set sources {}
 foreach port [get_ports -filter "direction == output" m_axis_res_*] {
@@ -316,6 +325,7 @@ dict for {source_id members} $sources {
   set riser [odb::dbNet_create $block eco_result_riser_${groups}_net]
   new_buffer eco_result_foot_$groups $strong_buffer $source $riser [list $group_x $foot_y]
   lappend wide_nets $riser
+  lappend lane_nets $riser
   set fans [expr {([llength $ports] + $fan_size - 1) / $fan_size}]
   for {set fan 0} {$fan < $fans} {incr fan} {
     set chunk [lrange $ports [expr {$fan * $fan_size}] [expr {($fan + 1) * $fan_size - 1}]]
@@ -391,7 +401,7 @@ foreach item [lsort -integer -index 0 $outputs] {
   }
   buffer_net $net eco_result_band_$buffers $strong_buffer [list $driver_x $driver_y]
   set channel_y [expr {$channel_low + ($buffers % $channel_rows) * $row_height}]
-  buffer_net $net eco_result_channel_$buffers $strong_buffer [list $pin_x $channel_y]
+  buffer_net $net eco_result_channel_$buffers $channel_buffer [list $pin_x $channel_y]
   incr buffers
 }
 puts "moved [expr {[llength $moved_cells] - $moved_to_registers}] inverters beside their output registers"
@@ -401,7 +411,6 @@ puts "moved [expr {[llength $moved_cells] - $moved_to_registers}] inverters besi
 # below the slices for the base's gates further west.
 set strip_y [expr {[$core yMax] - round($eco_strip_height * $dbu / 2)}]
 set ready_feeds {}
-set lane_nets {}
 foreach port [get_ports -filter "direction == input" m_axis_res_*] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
@@ -608,13 +617,13 @@ foreach inst $locked {
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/drc.rpt -verbose 1
 
-# tready's two long wires, once routed, get a lane of their own: four empty M7 tracks on
-# each side where they cross the slices, since the bus's wires two tracks away made up three
-# quarters of their capacitance. M7 blockages keep the lanes while the wires that lay in
-# them are routed again, and go once the router is done, so that the column keeps no
-# blockage. (A spacing rule that wide instead sent the riser round by the column's east
-# edge, through 46 um of M6, since the bus's wires below the channel had filled the tracks
-# beside it.)
+# tready's two long wires and the fanned groups' risers, once routed, get a lane of their
+# own: four empty M7 tracks on each side where they cross the slices, since the bus's wires two tracks away made up three
+# quarters of tready's capacitance. M7 blockages keep the lanes while the wires that lay
+# in them are routed again, and go once the router is done, so that the column keeps no
+# blockage. (A spacing rule that wide instead sent tready's riser round by the column's
+# east edge, through 46 um of M6, since the bus's wires below the channel had filled the
+# tracks beside it.)
 proc m7_runs {net min_length} {
   set runs {}
   set shapes [odb::dbWireShapeItr]
@@ -634,50 +643,78 @@ set track_pitch [$m7 getPitch]
 set half_width [expr {[$m7 getWidth] / 2}]
 set rule_gap [expr {3 * [$m7 getSpacing] + $half_width}]
 set lane_blockages {}
-foreach net $lane_nets {
-  foreach run [m7_runs $net [expr {round(20.0 * $dbu)}]] {
-    lassign $run lane_x low high
-    foreach side {-1 1} {
-      set near [expr {$lane_x + $side * $rule_gap}]
-      set far [expr {$lane_x + $side * ($ready_lane_tracks * $track_pitch + $half_width)}]
-      lappend lane_blockages [odb::dbObstruction_create $block $m7 \
-        [expr {min($near, $far)}] $low [expr {max($near, $far)}] $high]
+set lanes {}
+
+# The router may move a lane's own wire while it routes the others out of the lane, so
+# this goes round until no lane has a foreign wire in it.
+for {set round 1} {$round <= 4} {incr round} {
+  foreach net $lane_nets {
+    foreach run [m7_runs $net [expr {round(20.0 * $dbu)}]] {
+      if {[dict exists $lanes $run]} {
+        continue
+      }
+      dict set lanes $run [$net getName]
+      lassign $run lane_x low high
+      foreach side {-1 1} {
+        set near [expr {$lane_x + $side * $rule_gap}]
+        set far [expr {$lane_x + $side * ($ready_lane_tracks * $track_pitch + $half_width)}]
+        lappend lane_blockages [odb::dbObstruction_create $block $m7 \
+          [expr {min($near, $far)}] $low [expr {max($near, $far)}] $high]
+      }
+      puts [format "%s: lane at x %.3f um from y %.1f to %.1f um" [$net getName] \
+        [expr {double($lane_x) / $dbu}] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
     }
-    puts [format "%s: lane at x %.3f um from y %.1f to %.1f um" [$net getName] \
-      [expr {double($lane_x) / $dbu}] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
   }
-}
-global_route -start_incremental
-set rerouted 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [lsearch -exact $lane_nets $net] >= 0} {
-    continue
-  }
-  set crosses 0
-  foreach run [m7_runs $net 0] {
-    lassign $run x low high
-    foreach blockage $lane_blockages {
-      set box [$blockage getBBox]
-      if {$x > [$box xMin] - $half_width && $x < [$box xMax] + $half_width
-          && $high > [$box yMin] && $low < [$box yMax]} {
-        set crosses 1
+  global_route -start_incremental
+  set rerouted 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [lsearch -exact $lane_nets $net] >= 0} {
+      continue
+    }
+    set crosses 0
+    foreach run [m7_runs $net 0] {
+      lassign $run x low high
+      foreach blockage $lane_blockages {
+        set box [$blockage getBBox]
+        if {$x > [$box xMin] - $half_width && $x < [$box xMax] + $half_width
+            && $high > [$box yMin] && $low < [$box yMax]} {
+          set crosses 1
+        }
       }
     }
+    if {$crosses} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
   }
-  if {$crosses} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  puts "round $round: $rerouted nets routed again out of the lanes"
+  global_route -end_incremental
+  if {$rerouted == 0} {
+    break
   }
+  detailed_route -output_drc $reports/drc_lanes.rpt -verbose 1
 }
-puts "$rerouted nets routed again out of tready's lanes"
-global_route -end_incremental
-detailed_route -output_drc $reports/drc_lanes.rpt -verbose 1
 
 if {![llength [info commands ::hook_repair_routed]]} {
   error "the tool layer gives no repair of a routed database (hook_repair_routed)"
 }
+# The routed repair leaves the lanes' nets and their cells alone. In one trial it routed
+# tready's riser again 18 tracks east of its lane, beside the bus.
+set lane_cells {}
+foreach net $lane_nets {
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    lappend lane_cells [get_cells [[$iterm getInst] getName]]
+  }
+}
+set_dont_touch $lane_cells
 hook_repair_routed $hold_margin $platform_dir/rcx_patterns.rules $eco_setup_margin
+unset_dont_touch $lane_cells
+foreach net $lane_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
+
 foreach blockage $lane_blockages {
   odb::dbObstruction_destroy $blockage
 }

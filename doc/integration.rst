@@ -16,9 +16,8 @@ interface*.
 The base revision is routed and signed off at both levels. ``make handoff``
 rebuilds what is needed and gathers the views below in ``build/handoff/``,
 with the pin order in ``build/handoff/hje/hje_pins.txt``. The ECO revision
-(``hje_eco``), which moves the result port to the north edge, is routed and
-proved equal to the RTL, but misses its new budget on ``m_axis_res_tready``
-at SS by 7.4 ps, so it is not signed off.
+(``hje_eco``), which moves the result port to the north edge, is routed,
+proved equal to the RTL and signed off against its own budgets.
 
 Views
 =====
@@ -110,7 +109,9 @@ east: ``tvalid``, ``tready``, then each record's 24 ``tkeep`` bits just west of
 its 192 data bits (record 0 in ``tdata[191:0]``, then record 1). Each pin is a
 0.032 um wide M7 shape on one track of the column, on 434 of its 461 tracks
 that are clear of the reservation and not next to a reserved stripe, so the
-chip reaches them on M7 from the north or through M8. The revision's pin table
+chip reaches them on M7 from the north or through M8. The four tracks on each
+side of ``tready`` stay empty, since its wire runs alone down the column in
+that lane, and the chip should keep its own wires off them near the pin too. The revision's pin table
 lists the 434 pins that moved with their old and new places
 (``scripts/pin_order.py --base``).
 

@@ -899,28 +899,39 @@ tap.
 The ECO runs in three steps on the base's final top (``eco/``). The first
 opens the column's M7 blockage, puts the 434 result pins on M7 at the north
 edge in the order of ``eco/north_pins.txt``, spread over the column's free
-tracks (461, leaving empty the track beside each reserved stripe), and
-reroutes their nets. The band's M7 supply straps in the column reach up to the
-slices' edge, and above that edge a net can only continue on its own M7
-track, so the step cuts those straps, their vias and the supply pins on them
-back to just above the highest M6 straps that they feed. The second step moves
-the cells that the base placed beside the east-edge pins back beside their
-drivers, one size up, and gives each output a strong buffer in the band and a
-repeater in the channel between the slice rows. Outputs that carry one value
-(tvalid with ``tkeep[23:0]``, and ``tkeep[47:24]``) are fanned out in the
-channel instead, over one wire up the column for each group. ``m_axis_res_tready``
-gets a buffer at its pin, a repeater in the channel and one at the foot of its
-track, and the two clock gates whose enables it reaches get their own copies of
-the gates in between, beside them. It then repairs on extracted parasitics and
-fills. The third writes the final database and views.
+tracks (461, leaving empty the track beside each reserved stripe, and four on
+each side of ``m_axis_res_tready``), and reroutes their nets. The band's M7
+supply straps in the column reach up to the slices' edge, and above that edge
+a net can only continue on its own M7 track, so the step cuts those straps,
+their vias and the supply pins on them back to just above the highest M6
+straps that they feed. The second step moves the cells that the base placed
+beside the east-edge pins back beside their drivers, one size up, and the
+inverters that it left there beside their output registers. It gives each
+output a strong SLVT buffer in the band and a repeater in the channel between
+the slice rows. Outputs that carry one value (tvalid with ``tkeep[23:0]``, and
+``tkeep[47:24]``) are fanned out in the channel instead, over one wire up the
+column for each group. ``m_axis_res_tready`` gets a buffer at its pin, a
+repeater in the channel and one at the foot of its track, and the two clock
+gates whose enables it reaches get their own copies of the gates in between,
+beside them. It then repairs on extracted parasitics, aiming at 10 ps of setup
+slack, and fills. The third writes the final database and views.
 
-One path misses the revision's budgets. ``m_axis_res_tready`` feeds the enables
+``m_axis_res_tready`` sets the revision's hardest path. It feeds the enables
 of the merge's output and skid clock gates, which the tree clocks about 170 ps
 before the registers, so the 55% budget leaves about 138 ps from the pin to the
-enable, and the 250 um route down the column with the gates' own copies takes
-about 145 ps of sign-off's timing: it misses by 7.4 ps at SS. Closing it needs
-the clock tree or the RTL changed, which the ECO may not do (runs record ECO
-revision, result port north).
+enable for a 250 um route down the column and the gates' own copies. Its two
+wires down the column are mostly capacitance to their neighbours when the bus
+runs two tracks away, so each runs in a lane of four empty M7 tracks a side
+over the slices, and so do the risers of the two fanned groups. The router
+lays them first, and M7 blockages then keep the lanes while the neighbours'
+wires are routed again, and are removed after. With the lanes the path passes
+at SS by 15.4 ps at sign-off (it missed by 7.4 ps with the bus two tracks
+away). Flat timing counts the port budgets from the mean clock arrival over
+the slices' registers too, about 33 ps before the top's own, and the SLVT
+buffers and the moved inverters give the outputs that margin. The data
+outputs' channel repeaters stay LVT, since some 400 of them share 48 um of the
+channel, where SLVT raised the static drop over 1% (runs record ECO revision,
+result port north).
 
 Clocking
 --------

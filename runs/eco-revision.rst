@@ -330,3 +330,89 @@ FF. Flat timing counts the port budgets from the mean clock arrival over the sli
 registers too (336.0 ps against the top's 369.5, ``targets-eco``), so it asks for the
 outputs about 35 to 40 ps sooner than the top-level run, at which they pass by 8.6 ps; it
 stays in ``signoff/pending``.
+
+Runs 19 to 22: lanes for the long wires, SLVT repeaters, inverters beside their registers
+------------------------------------------------------------------------------------------
+
+These runs were made at four threads on the base's final top as ``make`` rebuilds it (the
+same layout as before, final DEFs byte for byte). Run 17's miss read differently in the two
+extractions, so we timed its layout in the flow's own session with sign-off's SS parasitics
+read in place of the flow's (a probe, not committed): -9.3 ps against the flow's +1.0. The
+two agree on each net's total capacitance within 5%, but tready's two long wires
+(``eco_result_channel_433_net`` from the pin buffer to the channel repeater, 122 um, and
+``eco_result_foot_433_net`` from there down to the band, 149 um) carry 11.6 and 13.2 fF of
+coupling out of 15.1 and 19.0 fF, almost all of it to the two bus wires two tracks away
+(``tkeep[0]`` and ``tkeep[20]``, 5.7 fF each), and sign-off's parasitics put that coupling
+on a few nodes near the wires' far ends. The wires' own delays were 20.6 and 27.7 ps there,
+against 14.7 and 21.6 ps in the flow's. Halving the coupling on those two nets alone moved
+the path from -9.3 to +12.7 ps, so the coupling, not the drivers, was the lever. Bigger
+drivers, inverter pairs in place of the two BUFx12f and other sizes of the gate copies
+were all tried in the same session and gained nothing.
+
+Run 19 gives tready's two wires a lane. ``eco/pins.tcl`` leaves four free tracks empty on
+each side of tready's pin, and ``eco/repair.tcl`` routes everything once, puts M7
+blockages on the four tracks beside each of tready's M7 runs longer than 20 um (outside
+the spacing rule's own reach), destroys the wires of the nets that cross them (13 to 18
+nets), routes those again and removes the blockages at the end. Three simpler forms failed
+first and are not kept:
+
+- a spacing rule nine times the M7 spacing on the two nets: the north wire kept its lane,
+  but the riser had no such gap below the channel and went round by the column's east
+  edge (46 um of M6): -31.8 ps in the flow;
+- blockages beside the pin's track from the start: the router laid both wires a few
+  tracks away, beside bus wires at 64 nm: -22.8 ps;
+- the same with the buffers placed so that their pins sat on the lanes: the router still
+  took other tracks: -20.8 ps.
+
+Routed first and cleared after, the two wires keep their tracks (x = 302.800 um) and lose
+their coupling (11.0 and 15.4 fF in all, about 1 fF of it coupling).
+
+Flat timing counts the port budgets from the mean clock arrival over the slices'
+registers too, about 33 ps before the top's own, and read the outputs at -17.9 ps in run
+19. Run 20 makes the new buffers and the gate copies SLVT and has the routed repair aim at
+10 ps of setup slack (an optional argument of the tool layer's repair hook; the base calls
+it without). With SLVT alone the flow read +0.7 ps, since the repair stops at zero and had
+left one gate copy and some of the base's gates behind the foot repeater at LVT. One output
+was then still short in flat timing, ``tdata[205]`` at -4.9 ps: its register drove a 36 um
+wire to the inverter after it, which the base had placed by the old east pins (116 ps from
+clock to output). Run 21 moves each such inverter that drives only its port (45 of them,
+10 um or more from their register) beside the register, with the band buffer beside it.
+
+Run 21's whole sign-off (``--record``) failed on IR drop: 1.12% on VDD and 1.15% on VSS,
+over the top's 1%, at the data outputs' channel repeaters. Some 400 of them share 48 um of
+the channel, and in SLVT their power there rose from 0.50 to 0.65 mW. A run of power and
+IR on run 17's layout, rebuilt from commit 4035503 in a separate work tree, read 0.84% and
+0.85% as before, so the rise was the SLVT repeaters'. It also failed levels, since no run
+of the slice's own had judged the slice GDS in that build folder. Run 22 keeps the data
+outputs' channel repeaters LVT (the data outputs had 60 ps of margin in the flow), gives the
+two fanned groups' risers lanes as well, since the tkeep paths behind them were then the
+closest in flat timing (-7.5 ps in a trial without their lanes), and clears the lanes in
+rounds until no lane holds a foreign wire. The routed repair leaves the lanes' nets and
+their cells alone: in one trial it had routed tready's riser again 18 tracks east of its
+lane.
+
+Figures at SS (the flow's extraction, then trial sign-off runs of some checks, each with
+its own ``--out``, and ``make flat-timing-eco`` on the same layout):
+
+========================================================== ======= ======= ======= ======== ======== =========
+Run                                                        tready  Data    tkeep   Sign-off Flat     Added +
+                                                                                   setup    setup    moved
+========================================================== ======= ======= ======= ======== ======== =========
+17  as committed before                                    +0.6    +8.1    +20.5   -7.4     -31.8    1,236
+19  lane for tready's two wires                            +7.6    +23.4   +22.3   +13.4    -17.9    1,152
+20  19, SLVT buffers and copies, repair aims at 10 ps      +11.2   +35.3   +45.3   +17.5    -4.9     --
+21  20, inverters beside their registers                   +10.9   +61.1   +41.9   +16.5    +1.7     1,202
+22  21, LVT data repeaters in the channel, risers' lanes   +8.2    +51.0   +45.2   +15.4    +5.6     1,199
+========================================================== ======= ======= ======= ======== ======== =========
+
+The sign-off column is the worst of setup and output setup at SS. Run 19's is its output
+setup (tready read +15.1 ps); from run 20 on the worst path runs from tready, into the skid
+gate's enable or through the base's gates behind the foot repeater. Hold at FF read
++4.2, +3.6, +4.2 and +4.1 ps in the four trial runs, and run 22 read IR drop 0.86% on VDD
+and 0.88% on VSS and 135.2 mW. Every trial run passed the frozen check (0 changes in
+ports, logic, clock tree and outline). The SLVT share is 5.9% in runs 20 and 21 and 5.2% in
+run 22.
+
+Power now reads 135 mW where run 17's whole sign-off read 332.0 mW. Run 17's layout,
+rebuilt unchanged, reads 135.1 mW in the same sign-off command today, so the figure moved
+with the command, not with the design. We did not find out what it now counts differently.

@@ -319,3 +319,42 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 0 edges after repair
      - 0
      - 110,108
+   * - ECO run 19, tready's lane, trial sign-off of slack, frozen, electrical and routing
+       (``eco-revision.rst``)
+     - hje_eco
+     - GDS; slack passes, flat timing -17.9 ps
+     - +13.4
+     - 0
+     - +4.2
+     - 0 edges after repair
+     - not run
+     - 110,108
+   * - ECO run 20, SLVT buffers and copies, trial sign-off of slack (``eco-revision.rst``)
+     - hje_eco
+     - GDS; slack passes, flat timing -4.9 ps
+     - +17.5
+     - 0
+     - +3.6
+     - 0 edges after repair
+     - not run
+     - 110,108
+   * - ECO run 21, inverters beside their registers, whole sign-off with --record
+       (``eco-revision.rst``)
+     - hje_eco
+     - GDS; SIGNOFF FAIL on IR drop (1.12% / 1.15%) and levels
+     - +16.5
+     - 0
+     - +4.2
+     - 0 edges after repair
+     - 0
+     - 110,108
+   * - ECO run 22, LVT data repeaters in the channel, risers' lanes, whole sign-off with
+       --record (``eco-revision.rst``)
+     - hje_eco
+     - GDS; 29 checks pass, levels fails (no slice run in that build folder)
+     - +15.4
+     - 0
+     - +4.1
+     - 0 edges after repair
+     - 0
+     - 110,108

@@ -413,6 +413,11 @@ and 0.88% on VSS and 135.2 mW. Every trial run passed the frozen check (0 change
 ports, logic, clock tree and outline). The SLVT share is 5.9% in runs 20 and 21 and 5.2% in
 run 22.
 
-Power now reads 135 mW where run 17's whole sign-off read 332.0 mW. Run 17's layout,
-rebuilt unchanged, reads 135.1 mW in the same sign-off command today, so the figure moved
-with the command, not with the design. We did not find out what it now counts differently.
+Power read 135.2 mW in run 22's whole sign-off, where run 17's read 332.0 mW. That run, like
+the trial runs, had no run of the slice's own in the same build folder (the levels check
+failed on it), and the power check then counts the slices at what Liberty states for
+them, nothing. With the slice's run present, as in ``make signoff``, the base top reads
+331.2 mW as before. A ``--only power --record`` run on the base top without the slice's
+run had meanwhile written 134.3 mW into ``runs/signoff.csv``, which the record check of
+``make signoff`` on db6d0cd then failed (``make-signoff.rst``); the power figures of both
+tops were written again from runs with the slice's run present.

@@ -149,3 +149,43 @@ The revision's slack is open on its one pending row (tready, -7.4 ps at SS), its
 check passed against run 17's figures (19 of 19), and flat timing of the revision fails
 as pending (setup -31.8 ps at SS on result outputs). The target failed, as it must while a
 level is not at SIGNOFF PASS.
+
+Sixth run, commit db6d0cd: the revision's run 22
+------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of commit db6d0cd with an empty ``build/``
+took 66 minutes. It rebuilt all three layouts byte for byte (final DEFs: slice
+fdc6ed927e62c222, top f4732e2b2f9451af, revision c72e4a1b31c68751, the last equal to the
+working build's run 22)::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: FAIL (SIGNOFF FAIL hje (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: FAIL (SIGNOFF FAIL hje_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: PASS
+    targets-eco: PASS
+
+Both tops failed only their record check, on one figure each::
+
+    fail power_mw: 331.19, recorded as 134.32 (within 2.69)
+    fail power_mw: 332.04, recorded as 135.17 (within 2.7)
+
+The recorded figures were wrong, not the runs: they came from runs without a run of the
+slice's own in the same build folder, in which the power check counts the slices at
+nothing (``eco-revision.rst``). Every other check of the revision passed, among them
+slack (setup +15.4 ps at SS, hold +4.1 ps at FF), levels, frozen, IR (0.86% and 0.88%),
+DRC and LVS, and so did its own checks: eqcheck EQUIVALENT, flat timing +5.6 ps setup at
+SS and +4.6 ps hold at FF, and the targets (SLVT 5.2% of the top's 53,533 cells, M7
+reservation 33.36% with none of its tracks crossed, drop summed per rail 0.97% and 0.89%).
+The power figures were then written again from runs with the slice's run present (next
+commit); this run was not repeated on that commit, whose layouts and configurations are
+the same.

@@ -10,7 +10,7 @@ hje,exceptions,20
 hje,hold_slack_ns,0.008781
 hje,max_delays_ns,10.833
 hje,period_ns,0.833
-hje,power_mw,134.32
+hje,power_mw,331.194
 hje,setup_slack_ns,0.030512
 hje,synth_cells,34196
 hje,timed_endpoints,53742
@@ -27,7 +27,7 @@ hje_eco,exceptions,20
 hje_eco,hold_slack_ns,0.004074
 hje_eco,max_delays_ns,10.833
 hje_eco,period_ns,0.833
-hje_eco,power_mw,135.168
+hje_eco,power_mw,332.042
 hje_eco,setup_slack_ns,0.015352
 hje_eco,synth_cells,34196
 hje_eco,timed_endpoints,53742

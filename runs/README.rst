@@ -358,3 +358,22 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 0 edges after repair
      - 0
      - 110,108
+   * - make signoff from a clean checkout of db6d0cd (``make-signoff.rst``)
+     - all three
+     - GDS; hje_slice PASS, both tops fail only the record's power figure (recorded from
+       runs without the slice's run), own checks pass, flat-timing-eco passes
+     - +30.5 (base), +15.4 (revision)
+     - 0
+     - +8.8 (base), +4.1 (revision)
+     - 17 (base)
+     - 0
+     - 110,108
+   * - Release runs of the slice and the revision at 5edf365 (``release.rst``)
+     - hje_slice, hje_eco
+     - SIGNOFF PASS with --release (29 and 31 checks)
+     - +60.4 (slice), +15.4 (revision)
+     - 0
+     - +9.8 (slice), +4.1 (revision)
+     - 0 edges after repair (revision)
+     - 0
+     - 19,312 (slice), 110,108

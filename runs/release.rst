@@ -29,3 +29,21 @@ Under the release bars the pending row no longer stands, so the tready miss fail
 Every other check passed, the lock and the record check (against run 17's figures) among
 them. Release 1.0 therefore holds the base revision signed off and the ECO revision from
 its best routed database, not signed off, as the README states.
+
+Release runs at commit 5edf365: the revision's run 22
+-----------------------------------------------------
+
+In the working checkout at commit 5edf365, on the layouts that ``make signoff`` on db6d0cd
+rebuilt byte for byte, the slice's release run went first, into ``build/signoff/hje_slice``,
+so that the revision's levels check had the slice's own run to read, and then the
+revision's, into ``build/signoff_release/hje_eco``, both at ``-j 8``::
+
+    SIGNOFF PASS hje_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hje_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The revision's run took 25 minutes. Its lock check passed (its limits are its own, beside
+the locked ones of the base top), its record check passed against run 22's figures (19 of
+19), levels, frozen and goals passed (1,199 cells added or moved against 4,868), and
+slack passed with setup +15.4 ps at SS and hold +4.1 ps at FF. The base top's release run
+was not repeated: its layout, configuration and recorded figures are the same as at
+c8a2eaf, where it gave SIGNOFF PASS.

@@ -377,3 +377,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 0 edges after repair (revision)
      - 0
      - 19,312 (slice), 110,108
+   * - make signoff from a clean checkout of 3e80578 (``make-signoff.rst``)
+     - all three
+     - GDS; SIGNOFF PASS at all three levels, every own check passes
+     - +30.5 (base), +15.4 (revision)
+     - 0
+     - +8.8 (base), +4.1 (revision)
+     - 17 (base)
+     - 0
+     - 110,108

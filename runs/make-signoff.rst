@@ -189,3 +189,29 @@ reservation 33.36% with none of its tracks crossed, drop summed per rail 0.97% a
 The power figures were then written again from runs with the slice's run present (next
 commit); this run was not repeated on that commit, whose layouts and configurations are
 the same.
+
+Seventh run, commit 3e80578: release 1.0
+----------------------------------------
+
+``make signoff SIGNOFF_JOBS=10`` in a fresh clone of commit 3e80578 (the layouts and
+configurations of 5edf365) with an empty ``build/`` took 57 minutes. It rebuilt all three
+layouts byte for byte (final DEFs: slice fdc6ed927e62c222, top f4732e2b2f9451af,
+revision c72e4a1b31c68751) and every verdict passed::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: PASS (SIGNOFF PASS hje_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: PASS
+    targets-eco: PASS
+
+The record checks of both tops passed against the power figures written again at 5edf365.

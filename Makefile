@@ -274,13 +274,15 @@ reset-check:
 	done
 
 # The netlists are read where the physical flow left them and are not make prerequisites,
-# so that these targets never start a layout run. Chains are stitched at placement, so the
-# chain reports always come from there.
+# so that these targets never start a layout run. Chains are stitched by location at
+# placement and again by clock leaf once the tree is built, so the chain reports come from
+# the placement stage for its own netlist and from the clock stage for every later one.
 SCAN_STAGE ?= place
+SCAN_CHAIN_STAGE = $(if $(filter floorplan scan pdn place repair,$(SCAN_STAGE)),place,clock)
 SCAN_SLICE_NETLIST ?= $(BUILD)/hje_slice/$(SCAN_STAGE)/hje_slice.v
 SCAN_TOP_NETLIST ?= $(BUILD)/hje/$(SCAN_STAGE)/hje.v
-SCAN_SLICE_CHAINS ?= $(BUILD)/hje_slice/place/scan_chains.txt
-SCAN_TOP_CHAINS ?= $(BUILD)/hje/place/scan_chains.txt
+SCAN_SLICE_CHAINS ?= $(BUILD)/hje_slice/$(SCAN_CHAIN_STAGE)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/hje/$(SCAN_CHAIN_STAGE)/scan_chains.txt
 
 scan-shift-slice:
 	python3 scripts/scan_shift.py --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_SLICE_CHAINS) \
@@ -292,6 +294,35 @@ scan-shift-top:
 	  --block-netlist $(SCAN_SLICE_NETLIST) --block-chains $(SCAN_SLICE_CHAINS) \
 	  --bench tb/hje_scan_top_tb.sv --top hje_scan_top_tb --out $(VER)/scan_top \
 	  --simulator '$(SIM_CAPPED)'
+
+# Hold of every scan chain link in shift mode at FF, read on the tree before hold repair
+# (the clock stage saves it as the tree stage), with the clock arrivals, clock-to-output,
+# wire, hold time and uncertainty of each link and the links split by what their clock
+# pins share. SCAN_LINKS_CHAINS_STAGE names the stage whose chain report matches that
+# database: clock for this flow, place for a flow that stitches only at placement.
+.PHONY: scan-links
+SCAN_LINKS := $(BUILD)/scan_links
+SCAN_LINKS_CHAINS_STAGE ?= clock
+SCAN_LINKS_MARGIN_hje_slice := 8
+SCAN_LINKS_MARGIN_hje := 4
+
+scan-links:
+	@mkdir -p $(SCAN_LINKS)
+	@for level in hje_slice hje; do for derate in 1 0; do \
+	  FLOW_DESIGN=$$level FLOW_BUILD=$(BUILD)/$$level SCAN_LINKS_DB=$(BUILD)/$$level/tree/$$level.odb \
+	    SCAN_LINKS_CHAINS=$(BUILD)/$$level/$(SCAN_LINKS_CHAINS_STAGE)/scan_chains.txt \
+	    SCAN_LINKS_SDC=constraints/$${level}_shift.sdc SCAN_LINKS_DERATE=$$derate \
+	    SCAN_LINKS_OUT=$(SCAN_LINKS)/$${level}_derate$$derate.jsonl \
+	    $(PNR_RUN) -log $(SCAN_LINKS)/$${level}_derate$$derate.log scripts/scan_links.tcl > /dev/null \
+	    || { tail -20 $(SCAN_LINKS)/$${level}_derate$$derate.log; exit 1; }; \
+	done; done
+	@for level in hje_slice hje; do \
+	  case $$level in hje_slice) margin=$(SCAN_LINKS_MARGIN_hje_slice);; *) margin=$(SCAN_LINKS_MARGIN_hje);; esac; \
+	  python3 scripts/scan_links.py $(SCAN_LINKS)/$${level}_derate1.jsonl \
+	    --underated $(SCAN_LINKS)/$${level}_derate0.jsonl --margin $$margin \
+	    --label $$level > $(SCAN_LINKS)/$$level.txt || exit 1; \
+	  head -8 $(SCAN_LINKS)/$$level.txt; \
+	done
 
 # Flat timing of the engine: both final netlists, the slice's parasitics on each slice
 # instance and the top's on its own nets, in one session for each mode and corner.

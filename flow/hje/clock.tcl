@@ -25,17 +25,32 @@ foreach net $clock_nets {
   puts "[freeze_clock_tree $net] tree cells fixed on [$net getName]"
 }
 
+# Scan chains again, now that each flop's clock leaf is known: consecutive flops share a
+# leaf where they can, so that shift needs few hold cells (leaf_chain_order). Repair then
+# buffers the new links as placement's repair did the first ones.
+file mkdir [stage_dir clock]
+puts "[restitch_scan_chains [array get scan_chains] scan_in scan_out $scan_leaf_band \
+  [stage_dir place]/scan_chains.txt [stage_dir clock]/scan_chains.txt] repeaters left unloaded removed"
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
+# The tree before hold repair, which the scan link report reads (make scan-links)
+save_stage tree
+
 # Hold: shared padding ahead of each queue input net, then per pin for the rest. Hold
-# padding may use the kit's delay cells, which the list for repair otherwise bars.
-unset_dont_use {HB*}
+# padding may use the kit's longest delay cells (allow_hold_cells).
+allow_hold_cells
 puts "[pad_macro_inputs $queue_master {wclk rclk} $hold_drive_cell $hold_pad_cell $hold_margin 8] shared hold cells at the queues"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 
 # The hold cells crowd the band near the ports and queues, and legalizing them moves some

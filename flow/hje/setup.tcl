@@ -86,6 +86,8 @@ set scan_chains(clk) {1 2 3 4}
 set scan_excluded_modules {hje_sync hje_reset_sync}
 set scan_excluded_flops {u_reset_core.* u_apb.u_reset_sync.* *.u_sync_*}
 set scan_band 5.4
+# Once the tree is built, each chain visits its clock leaves in bands of this height (um).
+set scan_leaf_band 10.8
 
 # Views for the chip
 set abstract_stage final

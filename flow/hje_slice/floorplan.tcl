@@ -32,39 +32,59 @@ foreach name {row_channel column_channel eco_strip_height} {
 set top_margin [$top_settings eval {set core_margin}]
 interp delete $top_settings
 
-# Slice width. Three pairs at the least channel make a row 136 um wide, and a slice that
+# Slice outline. Three pairs at the least channel make a row 136 um wide, and a slice that
 # narrow stands so tall that the engine (two slices side by side, two above each other, the
-# band below) comes out narrower than high. We widen the pair channels in steps of 0.432 um
-# until the engine reaches the aspect we aim for. The channels then hold each way's capture
-# flops and the hold buffers at the table inputs, and the rows below the tables keep the rest.
+# band below) comes out narrower than high. The pair channels therefore widen in steps of
+# 0.432 um, and for each width the rows below the tables take the whole number of 2.16 um
+# rows nearest to the target utilization (or one row more or less). Of the outlines whose
+# engine comes within the tolerance of the aimed width over height, the one whose planned
+# utilization lies nearest the target is taken. The channels hold each way's capture flops
+# and the hold buffers at the table inputs, and the rows below the tables keep the rest.
 # Rows below the tables start on a multiple of 2.16 um, so that the macro pins are on M4
 # tracks and the rows are not cut.
 
 # Neighbouring pairs stand apart by twice the halo, since the tables' M4 edge shapes break
 # the spacing rule where they abut, and no row is left between them.
 set pair_gap [expr {2 * $macro_halo}]
-set channel $macro_channel
-while 1 {
+set macro_rows_height [snap_up $macro_height $row_height]
+set macro_area [expr {[llength $tables] * $macro_width * $macro_height}]
+set best {}
+for {set step 0} {$step < 64} {incr step} {
+  set channel [expr {$macro_channel + $step * 0.432}]
   set pair_offset [snap_up [expr {$macro_width + $channel}] $site_width]
   set pair_pitch [snap_up [expr {$pair_offset + $macro_width}] $site_width]
   set core_width [expr {$ways * $pair_pitch + ($ways - 1) * $pair_gap}]
-  set logic_height [snap_up [expr {$core_area / $core_width - $macro_height}] 2.16]
-  set core_height [expr {$logic_height + [snap_up $macro_height $row_height]}]
-  set slice_width [expr {$core_width + 2 * $core_margin}]
-  set slice_height [expr {$core_height + 2 * $core_margin}]
-  set engine_width [expr {2 * $slice_width + $top_column_channel + 2 * $top_margin}]
-  set band_height [expr {$engine_band_area / ($engine_width - 2 * $top_margin)}]
-  set engine_height [expr {2 * $slice_height + $top_row_channel + $top_eco_strip_height + $band_height + 2 * $top_margin}]
-  if {$engine_width / $engine_height >= $engine_aspect} {
-    break
+  set nearest [expr {round(($core_area / $core_width - $macro_height) / 2.16) * 2.16}]
+  foreach logic_height [list [expr {$nearest - 2.16}] $nearest [expr {$nearest + 2.16}]] {
+    set core_height [expr {$logic_height + $macro_rows_height}]
+    set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+    set slice_width [expr {$core_width + 2 * $core_margin}]
+    set slice_height [expr {$core_height + 2 * $core_margin}]
+    set engine_width [expr {2 * $slice_width + $top_column_channel + 2 * $top_margin}]
+    set band_height [snap_up [expr {$engine_band_area / ($engine_width - 2 * $top_margin)}] 2.16]
+    set engine_height [expr {2 * $slice_height + $top_row_channel + $top_eco_strip_height + $band_height + 2 * $top_margin}]
+    set aspect [expr {$engine_width / $engine_height}]
+    if {abs($aspect - $engine_aspect) > $engine_aspect_tolerance} {
+      continue
+    }
+    set miss [expr {abs($utilization - $target_utilization)}]
+    if {$best eq {} || $miss < [lindex $best 0] - 1e-9} {
+      set best [list $miss $channel $pair_offset $pair_pitch $core_width $logic_height $core_height \
+        $engine_width $engine_height $utilization]
+    }
   }
-  set channel [expr {$channel + 0.432}]
 }
+if {$best eq {}} {
+  error "no slice outline gives an engine within $engine_aspect_tolerance of $engine_aspect wide to high"
+}
+lassign $best miss channel pair_offset pair_pitch core_width logic_height core_height engine_width engine_height \
+  utilization
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
-puts [format "core %.2f x %.2f um for %.0f um2 of cells, pair channels %.2f um" $core_width $core_height $cell_area $channel]
+puts [format "core %.2f x %.2f um for %.0f um2 of cells, pair channels %.2f um, planned utilization %.3f" \
+  $core_width $core_height $cell_area $channel $utilization]
 puts [format "engine estimate %.1f x %.1f um, width over height %.3f" $engine_width $engine_height \
   [expr {$engine_width / $engine_height}]]
 

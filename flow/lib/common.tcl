@@ -12,6 +12,34 @@ set cell_families {AO INVBUF OA SEQ SIMPLE}
 # Repair adds no flops, no clock gates and none of the cells that the kit's rows crowd on.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
 
+# Hold repair may use the kit's delay cells, which the list above bars, but only the two
+# that give the most delay per area: at FF, HB4xp67 gives about 34 ps for 0.102 um2 and
+# HB3xp67 26 ps for 0.087 um2, where HB1xp67 gives 12.7 ps for 0.058 um2 and BUFx2 14 ps
+# for 0.073 um2 (10 ps input slew, 0.72 fF load).
+set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc allow_hold_cells {} {
+  unset_dont_use $::hold_delay_cells
+}
+
+# Setup slack (ps) that the repair steps before routing aim for, and whether global route's
+# hold repair also keeps to the longest delay cells; a level's setup may change both.
+set repair_setup_margin 0
+set residue_hold_long_cells 0
+
+# Hold repair of the clock stage, where the scan links and the macro inputs are padded, with
+# those delay cells alone: buffers are barred while it runs, since it otherwise takes BUFx2
+# for most ends (14 ps a cell against 26 to 34). Later stages mend the residue with every
+# delay cell (flow/lib/groute.tcl).
+proc repair_hold {margin} {
+  set_dont_use {BUF*}
+  allow_hold_cells
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use {BUF*}
+  set_dont_use $::dont_use_cells
+  allow_hold_cells
+}
+
 proc cell_libraries {corner} {
   set tag [dict get $::corner_tags $corner]
   set files {}

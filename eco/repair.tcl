@@ -427,18 +427,26 @@ foreach port [get_ports -filter "direction == input" m_axis_res_*] {
   new_buffer eco_result_channel_$buffers $strong_buffer $middle $riser \
     [list $pin_x [expr {$channel_low + ($buffers % $channel_rows) * $row_height}]]
   new_buffer eco_result_foot_$buffers $strong_buffer $riser $feed [list $pin_x $foot_y]
-  # The foot repeater drives the loads of the base's input buffer itself
-  foreach iterm [$feed getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_buffer $inst]} {
-      set output [[$inst findITerm Y] getNet]
-      set loads [lmap load [$output getITerms] {expr {[$load getInst] ne $inst ? $load : [continue]}}]
-      remove_cell $inst
-      foreach load $loads {
-        $load disconnect
-        $load connect $feed
+  # The foot repeater drives the loads of the base's input buffer itself. The base's hold
+  # delay cells at the input go too, ahead of the buffer or behind it: the revision's pin
+  # lies at the far end of the column, and the routed repair below pads hold again where
+  # the new route leaves too little.
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach iterm [$feed getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_buffer $inst] || [regexp {^HB} [[$inst getMaster] getName]])} {
+        set output [[$inst findITerm Y] getNet]
+        set loads [lmap load [$output getITerms] {expr {[$load getInst] ne $inst ? $load : [continue]}}]
+        remove_cell $inst
+        foreach load $loads {
+          $load disconnect
+          $load connect $feed
+        }
+        odb::dbNet_destroy $output
+        incr removed
       }
-      odb::dbNet_destroy $output
     }
   }
   lappend ready_feeds $feed
@@ -486,7 +494,9 @@ proc enable_paths {net path} {
     if {$output eq {} || [$output getNet] eq "NULL"} {
       continue
     }
-    if {[is_buffer $inst]} {
+    # Buffers, and the base's hold delay cells, are passed and not copied: the copies feed
+    # only the clock gates' enables, whose hold the routed repair below judges on its own.
+    if {[is_buffer $inst] || [regexp {^HB} [[$inst getMaster] getName]]} {
       enable_paths [$output getNet] $path
     } elseif {[llength $path] < 3} {
       enable_paths [$output getNet] [concat $path [list [list $inst $pin]]]

@@ -40,7 +40,7 @@ lib = { slow = "build/hje_slice/abstract/hje_slice_slow.lib", typical = "build/h
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the chains are stitched by placement, so the scan ports are wired only in the layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched at placement and again by clock leaf after the clock tree, so the scan ports are wired only in the layout"
 
 # Resets
 [[crossing]]

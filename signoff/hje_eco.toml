@@ -18,12 +18,12 @@ start = "build/hje/final/hje.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "the ECO revision moves only the result pins and buffers their routes, on the base's netlist, clock tree and outline"
 
-# At most a tenth of the base top's 48,689 placed cells (fill and taps counted on neither side)
-# may be added or moved.
+# At most a tenth of the base top's 41,296 placed cells in release 1.1 (final cells, fill and
+# taps counted on neither side) may be added or moved; release 1.0's base placed 48,689.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 4868
+max = 4129
 
 # Modes
 [[mode]]
@@ -55,7 +55,7 @@ lib = { slow = "build/hje_slice/abstract/hje_slice_slow.lib", typical = "build/h
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the chains are stitched by placement, so the scan ports are wired only in the layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched at placement and again by clock leaf after the clock tree, so the scan ports are wired only in the layout"
 
 # Resets
 [[crossing]]

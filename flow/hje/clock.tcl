@@ -41,7 +41,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $repair_setup_margin
 
 # The tree before hold repair, which the scan link report reads (make scan-links)
 save_stage tree
@@ -56,7 +56,7 @@ detailed_placement
 # The hold cells crowd the band near the ports and queues, and legalizing them moves some
 # cells of the merge far enough to cost setup again.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $repair_setup_margin
 detailed_placement
 check_placement
 

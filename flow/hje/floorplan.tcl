@@ -19,7 +19,8 @@ set site_width 0.054
 # Band height: the top's cells at the band's share of its rows, beside the queues. Blocks
 # move in steps of 2.16 um (a whole number of rows and of M4 and M5 tracks) and 0.432 um
 # across (sites and M5 tracks).
-set core_width [expr {2 * $slice_width + $column_channel}]
+# The core reaches east_strip_width past the east slices, under the revision's column.
+set core_width [expr {2 * $slice_width + $column_channel + $east_strip_width}]
 set cell_area [expr {([cell_area_um2] + [scan_swap_area_um2]) * (1 + $expected_growth)}]
 set queue_area [expr {[llength $queues] * $queue_width * $queue_height}]
 set band_height [snap_up [expr {($cell_area / $band_utilization + $queue_area) / $core_width}] 2.16]
@@ -36,6 +37,10 @@ set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_ux [expr {$core_ux + $core_margin}]
+# The east edge ends east_edge_in_stripe into a reserved M7 stripe (flow/hje/setup.tcl)
+set m7_period [expr {$m7_reservation_period * [[[ord::get_db_tech] findLayer M7] getPitch]}]
+set into [expr {round($east_edge_in_stripe * $dbu)}]
+set die_ux [expr {double($into + $m7_period * int(ceil(double(round($die_ux * $dbu) - $into) / $m7_period))) / $dbu}]
 set die_uy [expr {$core_uy + $core_margin}]
 puts [format "band %.2f um high for %.0f um2 of cells; engine %.2f x %.2f um, width over height %.3f" \
   $band_height $cell_area $die_ux $die_uy [expr {$die_ux / $die_uy}]]
@@ -131,7 +136,11 @@ set right [expr {round($die_ux * $dbu)}]
 for {set x 0} {$x < $right} {incr x $period} {
   odb::dbObstruction_create $block $m7 $x 0 [expr {min($x + $reserved, $right)}] $top
 }
-set column [odb::dbObstruction_create $block $m7 [expr {round(($die_ux - $eco_column_width) * $dbu)}] \
+set column_left [expr {round(($die_ux - $eco_column_width) * $dbu)}]
+if {$column_left % $period < $reserved} {
+  error "the ECO column's west edge at [expr {double($column_left) / $dbu}] um cuts a reserved M7 stripe"
+}
+set column [odb::dbObstruction_create $block $m7 $column_left \
   [expr {round($south_y * $dbu)}] $right $top]
 $column setExceptPGNetsObstruction
 

@@ -42,7 +42,21 @@ set pin_layers_vertical {M5}
 # east side, wide enough for 434 wires on the remaining two thirds of the tracks.
 set m7_reserved_tracks 16
 set m7_reservation_period 48
-set eco_column_width 48.0
+# The die's east edge lies this far into a reserved M7 stripe, as in release 1.0 (where the
+# engine's width gave it). The column and its free tracks then have release 1.0's layout
+# against the east edge: 461 free tracks, the first 0.272 um east of a stripe. At release
+# 1.1's slice width the east edge otherwise lay 2.256 um past a stripe's start, the
+# column's west edge cut a stripe, 452 tracks were free, and the revision's routes ended
+# with shorts in the column. The floorplan widens the east core margin to get it.
+set east_edge_in_stripe 0.144
+# The column is two reservation periods wider than release 1.0's 48 um. Release 1.0's column
+# had 461 free tracks for the 434 result wires, eight tracks of tready's lane and the lanes
+# that the revision keeps beside tready's wires and the fanned groups' risers. With 19
+# tracks to spare, the revision's routes closed on release 1.0's base but ended with shorts
+# beside the lanes on release 1.1's (the neighbours pushed out of a lane found no free
+# track). This column has 519 free tracks.
+set eco_column_width 54.144
+set east_strip_width 0
 
 # Power grid
 set supply_pin_layer M7
@@ -79,6 +93,16 @@ set port_hold_margin 10
 set port_hold_inputs {s_axis_* m_axis_res_* scan_in[20:1]}
 set hold_drive_cell BUFx6f_ASAP7_75t_L
 set hold_pad_cell HB4xp67_ASAP7_75t_L
+# Hold repair before routing keeps to the longest delay cells, as in the slice, except on
+# m_axis_res_tready's paths, whose hold the routed repair mends with every delay cell. A
+# long cell there (HB3xp67, 78 ps at SS) landed on tready's net in a trial and took the
+# revision's tready paths 17 to 38 ps short of setup.
+set residue_hold_long_cells 1
+set late_hold_inputs {m_axis_res_tready}
+
+# Setup slack that repair aims for before routing (ps). Aiming at 0, trials of release 1.1
+# ended at +4.4 to +21.8 ps in the flow's own final timing, against +22.1 ps in release 1.0.
+set repair_setup_margin 30
 
 # Scan: chain 0 on pclk, chains 1 to 4 on clk; chains 5 to 20 run through the slices.
 set scan_chains(pclk) {0}

@@ -55,7 +55,7 @@ set macro_clock_cell BUFx12f_ASAP7_75t_L
 set hold_margin 8
 set hold_drive_cell BUFx6f_ASAP7_75t_L
 set hold_pad_cell HB4xp67_ASAP7_75t_L
-# The slice has no revision, so global route's hold repair keeps to the longest delay cells too.
+# Global route's hold repair keeps to the longest delay cells too.
 set residue_hold_long_cells 1
 
 # Setup slack that repair aims for before routing (ps). The outline of release 1.1 left the

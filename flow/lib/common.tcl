@@ -26,18 +26,27 @@ proc allow_hold_cells {} {
 # hold repair also keeps to the longest delay cells; a level's setup may change both.
 set repair_setup_margin 0
 set residue_hold_long_cells 0
+# Inputs whose hold is left to the routed repair, which takes every delay cell
+set late_hold_inputs {}
 
 # Hold repair of the clock stage, where the scan links and the macro inputs are padded, with
 # those delay cells alone: buffers are barred while it runs, since it otherwise takes BUFx2
 # for most ends (14 ps a cell against 26 to 34). Later stages mend the residue with every
 # delay cell (flow/lib/groute.tcl).
 proc repair_hold {margin} {
+  set late [get_ports -quiet $::late_hold_inputs]
+  if {[llength $late]} {
+    set_false_path -hold -from $late
+  }
   set_dont_use {BUF*}
   allow_hold_cells
   repair_timing -hold -hold_margin $margin
   unset_dont_use {BUF*}
   set_dont_use $::dont_use_cells
   allow_hold_cells
+  if {[llength $late]} {
+    unset_path_exceptions -hold -from $late
+  }
 }
 
 proc cell_libraries {corner} {

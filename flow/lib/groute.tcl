@@ -19,9 +19,8 @@ report_worst_slack -min -digits 1 >> $reports/before.rpt
 
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $repair_setup_margin
-# The residue of hold after the clock stage. At the top it takes every delay cell, as in
-# release 1.0: a long cell here can land on a port path that the revision makes
-# setup-critical (m_axis_res_tready). Levels without a revision may keep to the long ones.
+# The residue of hold after the clock stage, with the longest delay cells where the level
+# says so, or else with every delay cell as in release 1.0
 if {$residue_hold_long_cells} {
   repair_hold $hold_margin
 } else {

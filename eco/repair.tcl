@@ -719,6 +719,15 @@ foreach net $lane_nets {
   }
 }
 set_dont_touch $lane_cells
+# Flat timing of the engine (make flat-timing-eco) takes the port budgets' reference from
+# the mean clock arrival over the slices' registers too. On the result outputs that reads
+# tighter than this session does: on tdata[101] of release 1.1's first revision the
+# reference arrived 15.5 ps earlier and its reconvergence credit was 24.2 ps smaller
+# (flat -22.8 ps, here +16.9 ps). The repair therefore sees those outputs that much
+# tighter.
+set result_outputs [get_ports -filter "direction == output" m_axis_res_*]
+set_output_delay {*}[at_mean_arrival clk] -max \
+  [expr {0.55 * [get_property [get_clocks clk] period] + $flat_output_lead}] $result_outputs
 hook_repair_routed $hold_margin $platform_dir/rcx_patterns.rules $eco_setup_margin
 unset_dont_touch $lane_cells
 foreach net $lane_nets {

@@ -26,6 +26,10 @@ set ready_lane_tracks 4
 # through the base's gates move by as much between runs that reroute the column.
 set eco_setup_margin 10
 
+# How much tighter the routed repair takes the result outputs than the revision's SDC, for
+# the reference of flat timing (eco/repair.tcl), in ps
+set flat_output_lead 40
+
 # The clock tree and the clock gates stay exactly as placed
 proc keep_clock_tree {} {
   set count 0

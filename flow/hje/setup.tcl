@@ -104,6 +104,11 @@ set late_hold_inputs {m_axis_res_tready}
 # ended at +4.4 to +21.8 ps in the flow's own final timing, against +22.1 ps in release 1.0.
 set repair_setup_margin 30
 
+# Slew limit for the routed repair (ps). Sign-off read 326.6 ps at one repair inverter's
+# input (rebuffer3889/A) against the limit of 320 ps, which the flow's own extraction
+# had met.
+set routed_max_slew_ps 300
+
 # Scan: chain 0 on pclk, chains 1 to 4 on clk; chains 5 to 20 run through the slices.
 set scan_chains(pclk) {0}
 set scan_chains(clk) {1 2 3 4}

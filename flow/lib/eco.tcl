@@ -9,6 +9,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use_cells
 unset_dont_use {HB*}
 
+# A level may hold slews under a tighter limit than Liberty's here, where sign-off's
+# extraction reads some long nets' slews a few percent higher than this repair does.
+if {[info exists routed_max_slew_ps]} {
+  set_max_transition $routed_max_slew_ps [current_design]
+}
+
 # Inputs that a level's setup names get a deeper hold margin (flow/hje/setup.tcl says why)
 if {[info exists port_hold_margin]} {
   set ports [get_ports -filter "direction == input" $port_hold_inputs]

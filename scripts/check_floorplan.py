@@ -8,11 +8,12 @@ import sys
 
 # Targets from the specification
 SLICE_UTILIZATION = 0.52
-# Before the clock tree the slice lacks the tree and the hold buffers at the table inputs,
-# which added five points on the trial netlist, so a placed slice aims that much lower.
-# Either way two points are allowed: the core grows in steps of 2.16 um (about one point)
-# and repair adds a point more or less from run to run.
-TREE_ALLOWANCE = 0.05
+# Before the clock tree the slice lacks the tree and the hold cells, which add three
+# points from placement to the final stage in release 1.1 (49.4% to 52.3%; five points on
+# release 1.0's trial netlist, whose chains took far more hold cells), so a placed slice
+# aims that much lower. Either way two points are allowed: the core grows in steps of
+# 2.16 um (about one point) and repair adds a point more or less from run to run.
+TREE_ALLOWANCE = 0.03
 UTILIZATION_TOLERANCE = 0.02
 SLVT_SHARE_MAX = 0.35
 CHANNEL_MAX_UM = 12.0

@@ -183,14 +183,15 @@ if {[llength $order] != [llength $ports]} {
 # on each side, which the repair step keeps empty beside its wires over the slices.
 set inputs [lmap port [get_ports -filter "direction == input" m_axis_res_*] {get_full_name $port}]
 set lane_tracks [expr {2 * $ready_lane_tracks * [llength $inputs]}]
-if {[llength $order] + $lane_tracks > [llength $free_tracks]} {
-  error "[llength $order] result pins and $lane_tracks lane tracks for [llength $free_tracks] free M7 tracks"
+if {[llength $order] + $lane_tracks + $west_margin_tracks > [llength $free_tracks]} {
+  error "[llength $order] result pins, $lane_tracks lane tracks and $west_margin_tracks west tracks for [llength $free_tracks] free M7 tracks"
 }
-puts "[llength $order] result pins on [llength $free_tracks] free M7 tracks, $lane_tracks kept empty beside tready"
+puts "[llength $order] result pins on [llength $free_tracks] free M7 tracks, $lane_tracks kept empty beside tready, $west_margin_tracks at the column's west edge"
 
-set step [expr {double([llength $free_tracks] - $lane_tracks) / [llength $order]}]
+# The pins start west_margin_tracks free tracks east of the column's west edge (eco/setup.tcl)
+set step [expr {double([llength $free_tracks] - $lane_tracks - $west_margin_tracks) / [llength $order]}]
 set index 0
-set shift 0
+set shift $west_margin_tracks
 foreach name $order {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {

@@ -406,6 +406,54 @@ foreach item [lsort -integer -index 0 $outputs] {
 }
 puts "moved [expr {[llength $moved_cells] - $moved_to_registers}] inverters beside their output registers"
 
+# Hold cells that the base's hold repair placed behind a net (instances named hold and a
+# number), through combinational cells up to registers, clock gates and macros, at most
+# depth cells deep. Each is taken out and its loads join its input net.
+proc remove_hold_cells_after {net depth} {
+  set removed 0
+  set pending [list [list $net 0]]
+  set seen {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    if {$level > $depth || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "CORE" || [$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+      if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+        continue
+      }
+      set next [[lindex $outputs 0] getNet]
+      if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        set loads [lmap load [$next getITerms] {expr {[$load getInst] ne $inst ? $load : [continue]}}]
+        remove_cell $inst
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+        if {[llength [$next getITerms]] == 0 && [llength [$next getBTerms]] == 0} {
+          odb::dbNet_destroy $next
+        }
+        incr removed
+        dict unset seen [$net getId]
+        lappend pending [list $net $level]
+      } else {
+        lappend pending [list $next [expr {$level + 1}]]
+      }
+    }
+  }
+  return $removed
+}
+
 # tready gets its buffer at the pin, in the strip along the north edge, so that the port's
 # driver sees only a short wire, a repeater in the channel, and one at the foot of its track
 # below the slices for the base's gates further west.
@@ -449,6 +497,11 @@ foreach port [get_ports -filter "direction == input" m_axis_res_*] {
       }
     }
   }
+  # The base's hold cells further on, between tready and the registers and clock gates
+  # that it reaches, go too: in the base tready's pin lay beside those registers, and here
+  # its route down the column comes on top.
+  set removed_hold [remove_hold_cells_after $feed 8]
+  puts "removed $removed_hold of the base's hold cells behind [get_full_name $port]"
   lappend ready_feeds $feed
   lappend wide_nets $middle $riser
   lappend lane_nets $middle $riser

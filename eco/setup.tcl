@@ -21,6 +21,12 @@ set result_pin_layer M7
 # Empty M7 tracks on each side of tready's pin
 set ready_lane_tracks 4
 
+# Free M7 tracks left empty at the column's west edge. tready's pin is the second from the
+# west, so its lanes and those of the fanned groups' risers, which stand near it, met the
+# reserved stripe west of the column, and the wires pushed out of the lanes found no track
+# there: runs of release 1.1 ended with shorts on the column's first tracks.
+set west_margin_tracks 24
+
 # Setup slack (ps) that the routed repair aims for. Sign-off's extraction reads the long
 # single wires in the column up to 10 ps slower than the flow's, and the paths from tready
 # through the base's gates move by as much between runs that reroute the column.

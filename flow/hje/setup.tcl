@@ -49,13 +49,14 @@ set m7_reservation_period 48
 # column's west edge cut a stripe, 452 tracks were free, and the revision's routes ended
 # with shorts in the column. The floorplan widens the east core margin to get it.
 set east_edge_in_stripe 0.144
-# The column is two reservation periods wider than release 1.0's 48 um. Release 1.0's column
-# had 461 free tracks for the 434 result wires, eight tracks of tready's lane and the lanes
-# that the revision keeps beside tready's wires and the fanned groups' risers. With 19
-# tracks to spare, the revision's routes closed on release 1.0's base but ended with shorts
-# beside the lanes on release 1.1's (the neighbours pushed out of a lane found no free
-# track). This column has 519 free tracks.
-set eco_column_width 54.144
+# The column is four reservation periods wider than release 1.0's 48 um. Release 1.0's
+# column had 461 free tracks for the 434 result wires, eight tracks of tready's lane and
+# the lanes that the revision keeps beside tready's wires and the fanned groups' risers.
+# With 19 tracks to spare, the revision's routes closed on release 1.0's base but ended
+# with shorts beside the lanes on release 1.1's (the neighbours pushed out of a lane found
+# no free track). At 54.144 um (519 free tracks) they closed on some bases of release 1.1
+# and not on others. This column has 577 free tracks.
+set eco_column_width 60.288
 set east_strip_width 0
 
 # Power grid
@@ -104,10 +105,11 @@ set late_hold_inputs {m_axis_res_tready}
 # ended at +4.4 to +21.8 ps in the flow's own final timing, against +22.1 ps in release 1.0.
 set repair_setup_margin 30
 
-# Slew limit for the routed repair (ps). Sign-off read 326.6 ps at one repair inverter's
-# input (rebuffer3889/A) against the limit of 320 ps, which the flow's own extraction
-# had met.
-set routed_max_slew_ps 300
+# Slew limit for the routed repair (ps). Sign-off read 326.6 ps at one repair buffer's
+# input (rebuffer3889/A, at the end of 50 fF of wire from the row channel down to the
+# band) against the limit of 320 ps, where the flow's own extraction read 280 ps: 16%
+# more on that long wire. Other pins near 300 ps read alike in both.
+set routed_max_slew_ps 275
 
 # Scan: chain 0 on pclk, chains 1 to 4 on clk; chains 5 to 20 run through the slices.
 set scan_chains(pclk) {0}

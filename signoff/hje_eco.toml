@@ -18,12 +18,12 @@ start = "build/hje/final/hje.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "the ECO revision moves only the result pins and buffers their routes, on the base's netlist, clock tree and outline"
 
-# At most a tenth of the base top's 41,444 placed cells in release 1.1 (final cells, fill and
+# At most a tenth of the base top's 41,507 placed cells in release 1.1 (final cells, fill and
 # taps counted on neither side) may be added or moved; release 1.0's base placed 48,689.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 4144
+max = 4150
 
 # Modes
 [[mode]]

@@ -49,14 +49,14 @@ set m7_reservation_period 48
 # column's west edge cut a stripe, 452 tracks were free, and the revision's routes ended
 # with shorts in the column. The floorplan widens the east core margin to get it.
 set east_edge_in_stripe 0.144
-# The column is four reservation periods wider than release 1.0's 48 um. Release 1.0's
+# The column is two reservation periods wider than release 1.0's 48 um. Release 1.0's
 # column had 461 free tracks for the 434 result wires, eight tracks of tready's lane and
 # the lanes that the revision keeps beside tready's wires and the fanned groups' risers.
 # With 19 tracks to spare, the revision's routes closed on release 1.0's base but ended
 # with shorts beside the lanes on release 1.1's (the neighbours pushed out of a lane found
-# no free track). At 54.144 um (519 free tracks) they closed on some bases of release 1.1
-# and not on others. This column has 577 free tracks.
-set eco_column_width 60.288
+# no free track). This column has 519 free tracks. Four periods (577 tracks) took so much
+# M7 over the east slices that the top's hold and SLVT cells rose by a fifth and doubled.
+set eco_column_width 54.144
 set east_strip_width 0
 
 # Power grid

@@ -130,8 +130,11 @@ set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 # Except the data outputs' repeaters in the channel. Some 400 of them share 48 um of the
 # channel, where the static drop is highest, and in SLVT their internal power raised it
 # from 0.84% to 1.12% of VDD (ECO run 21), over the top's 1%. The data outputs have the
-# margin for LVT there.
-set channel_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# margin for LVT there. On release 1.1's base, whose column is 54 um wide and whose M7
+# straps therefore stop 6 um further west, BUFx12f there read 1.01% on VDD and 1.05% on
+# VSS at the channel, so they are BUFx6f: a repeater's internal power falls with its size,
+# while its wire load stays.
+set channel_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set core [$block getCoreArea]
 set slices [instances_of $slice_master]
 set band_top [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMin}]]

@@ -4,7 +4,8 @@ Callicarpa-HJE integration notes
 
 .. |2^30| replace:: 2\ :sup:`30`
 
-The engine ``hje`` is a hard block of 350.35 × 314.28 um in ASAP7. It joins
+The engine ``hje`` is a hard block of 356.50 × 299.16 um in ASAP7 (release 1.1;
+release 1.0 was 350.35 × 314.28 um, see Between releases 1.0 and 1.1). It joins
 two tuple streams on a 64-bit key within a time window and runs on a 1.2 GHz
 core clock (``clk``) and a 100 MHz APB clock (``pclk``), which are
 asynchronous to each other. Inside are four hardened slices (``hje_slice``)
@@ -65,8 +66,8 @@ is every figure that rests on it.
 Outline and pins
 ================
 
-The outline is a rectangle 1.115 wide to high. Every pin is on one of three
-edges:
+The outline is a rectangle 1.192 wide to high (release 1.0: 1.115). Every pin is on
+one of three edges:
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +80,13 @@ edges:
    * - west
      - ``s_axis_r_*``, ``s_axis_s_*``
      - 262
-     - Beside the band, 2.16 to 60.48 um from the south edge, on M4 and M6
+     - Beside the band, on M4 and M6: in release 1.1's layout 31.2 to 48.4 um from the
+       south edge
    * - east
      - ``m_axis_res_*``
      - 434
-     - Beside the band, as the west pins
+     - Beside the band, on M4 and M6: in release 1.1's layout 28.8 to 66.8 um from
+       the south edge
    * - south
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
@@ -92,8 +95,8 @@ edges:
    * - north (ECO)
      - ``m_axis_res_*``
      - 434
-     - On M7 at the north edge, x = 302.4 to 350.0 um, in place of the east
-       pins
+     - On M7 at the north edge, x = 304.0 to 356.2 um in release 1.1 (302.4 to
+       350.0 um in release 1.0), in place of the east pins
 
 The pin placer orders the pins within each edge to suit the logic behind
 them, so the order is read from the final layout and handed over as the pin
@@ -107,8 +110,9 @@ serve both revisions.
 In the ECO revision the north pins follow ``eco/north_pins.txt`` from west to
 east: ``tvalid``, ``tready``, then each record's 24 ``tkeep`` bits just west of
 its 192 data bits (record 0 in ``tdata[191:0]``, then record 1). Each pin is a
-0.032 um wide M7 shape on one track of the column, on 434 of its 461 tracks
-that are clear of the reservation and not next to a reserved stripe, so the
+0.032 um wide M7 shape on one track of the column, on 434 of its 519 tracks
+(461 in release 1.0) that are clear of the reservation and not next to a
+reserved stripe, from the 25th of them on (release 1.1 leaves the first 24 empty), so the
 chip reaches them on M7 from the north or through M8. The four tracks on each
 side of ``tready`` stay empty, since its wire runs alone down the column in
 that lane, and the chip should keep its own wires off them near the pin too. The revision's pin table
@@ -177,8 +181,9 @@ slice and 1% in the top (14 mV and 7 mV at 0.70 V). Whatever the chip's own
 grid drops before the M7 pins comes on top of that. The analysis counts
 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeregfile_64x64``
 on top of their views' power, plus the logic at the activity of the sustained
-workload. The engine then draws 331 mW at the typical corner, and the top's
-worst drop is 0.59% (4.2 mV).
+workload. The engine then draws 331.7 mW at the typical corner in release 1.1
+(331.2 mW in release 1.0), and the top's worst drop is 0.74% (5.2 mV; release 1.0:
+0.59%, 4.2 mV).
 
 Routing over the block
 ======================
@@ -187,12 +192,13 @@ The block routes on M1 to M7 and leaves M8 and above to the chip. One third
 of the M7 tracks is reserved for the chip's own routes across the block. They
 are stripes 1.024 um wide (16 tracks) every 3.072 um (48 tracks), starting at
 the west edge and running the full height, the last one cut short by the east
-edge: 1,826 of the 5,474 tracks. M7 is vertical
+edge: 1,858 of the 5,570 tracks (release 1.0: 1,826 of 5,474). M7 is vertical
 in ASAP7, so these routes cross the block from north to south. The block puts
 no wire of its own in those stripes.
 
-In the base revision an M7 column 48 um wide up the east side, from the top
-of the band to the north edge, is also empty of signals. It is kept for the
+In the base revision an M7 column 54.144 um wide up the east side (48 um in
+release 1.0), from the top of the band to the north edge, is also empty of
+signals. It is kept for the
 ECO's result routes, so the chip should not plan to use it. In the ECO
 revision the column carries the 434 result routes on the tracks between the
 reserved stripes, and the stripes stay free as everywhere else, so the chip
@@ -200,12 +206,36 @@ keeps its third of the M7 tracks over the whole block in both revisions.
 
 Between the revisions the chip changes in these ways:
 
-* the result consumer connects at the north edge, over the east 48 um, on M7,
+* the result consumer connects at the north edge, over the east 54 um, on M7,
   instead of at the east edge beside the band on M4 and M6,
 * the ingest neighbours get 50% of the period and the result consumer 55%,
   in both directions of each handshake,
 * the chip no longer has a route of its own to the east edge for the results,
   and nothing else moves.
+
+Between releases 1.0 and 1.1
+============================
+
+Release 1.1 has the same RTL, function, ports, registers, clocks, constraints and
+scan chains (count, ports and lengths) as release 1.0. For the chip it changes in
+these ways, in both revisions:
+
+* the outline changes from 350.35 × 314.28 um (110,109 um2) to 356.50 × 299.16 um
+  (106,649 um2, 3.1% less): 6.15 um wider and 15.12 um lower, 1.192 wide to high,
+* the pins keep their edges and layers, but their places move with the outline
+  and the placer; read them from the new pin tables (``make handoff``),
+* the M7 reservation keeps its pattern from the west edge, and the east edge ends
+  0.144 um into a reserved stripe as before: 1,858 of 5,570 tracks,
+* the column kept for the revision's result routes is 54.144 um wide instead of
+  48 um, so the revision's north pins lie at x = 304.0 to 356.2 um, spread over
+  519 free tracks,
+* the order of each scan chain's flops changes (chains are stitched again by
+  clock leaf once the tree is built); the chains' ports and lengths do not, so
+  test patterns must be generated again from the new netlists,
+* the timing views, netlists, SPEF and GDS are new, and the power figure moves
+  with the smaller netlist (Power).
+
+Release 1.0 is still rebuilt from its own commit (README, Status).
 
 Scan
 ====
@@ -223,8 +253,9 @@ Chains       Clock      Contents
 5 + 4s + k   ``clk``    Slice s, chain k (k = 0 to 3)
 ============ ========== ===================================================
 
-The chains are stitched by placement, so their order and the top's chain
-lengths are fixed only in the final layout. In the signed-off layout chain 0
+The chains are stitched at placement and again by clock leaf once the clock
+tree is built, so their order and the top's chain lengths are fixed only in the
+final layout. In the signed-off layout chain 0
 holds 234 flops, chains 1 to 4 hold 2,985 or 2,986, and each slice chain
 1,952 or 1,953. The reset and crossing synchronizers are not
 on any chain. The port-level chain map is in *Callicarpa-HJE interface*,

@@ -459,7 +459,8 @@ the ports as follows.
      - wired to ``scan_in[k]`` and ``scan_out[k]`` of ``u_slice<s>``
 
 The top's chains, and the chains inside each slice, are stitched after
-placement. Until then the RTL ties those scan outputs to 0.
+placement and again by clock leaf once the clock tree is built. Until then the
+RTL ties those scan outputs to 0.
 
 Slice ports
 ===========

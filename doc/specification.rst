@@ -801,7 +801,9 @@ Scan and clock gating
 
 The design has full scan. All flops are scan flops except those of
 ``hje_reset_sync`` and ``hje_sync``. Chains are stitched per clock domain
-after placement and never end on a synchronizer's first stage. Each slice has
+by location after placement, and again once the clock tree is built, so that
+consecutive flops share a clock leaf (see Hold cells). They never end on a
+synchronizer's first stage. Each slice has
 four chains with separate scan ports, and the top threads them to its
 ports. The top adds one ``pclk`` chain and four ``clk`` chains, so
 21 chains reach the top ports. The chain map is given in *Callicarpa-HJE
@@ -869,10 +871,11 @@ One third of the M7 tracks over the whole engine is blocked for chip routes
 crossing the block, as routing blockages in a regular pattern (16 tracks of
 every 48, that is 1.024 um in every 3.072 um). The last stripe is cut short by
 the east edge, so that the blockages hold at least a third of the engine's
-tracks (1,826 of 5,474). A strip of rows 5.4 um high along the north edge and an M7
-column 48 um wide up the east side are kept free for the ECO, which moves the
+tracks (1,858 of 5,570). A strip of rows 5.4 um high along the north edge and an M7
+column 54.144 um wide up the east side are kept free for the ECO, which moves the
 result port to the north edge. The outline is a rectangle with width over
-height between 1.0 and 1.3, and 1.115 in the trial placement at three ways.
+height between 1.0 and 1.3: 1.192 in release 1.1 (356.50 × 299.16 um) and 1.115 in
+release 1.0 (350.35 × 314.28 um).
 
 ECO revision
 ------------
@@ -890,8 +893,9 @@ The revision's budgets hold for both directions of each handshake, as the
 base's do: ``s_axis_*_tready`` gets 50% of the period as output delay and
 ``m_axis_res_tready`` 55% as input delay, because each ready runs back over
 the same chip wires as the data it paces. The bound on changed cells counts
-standard cells without fill and taps on both sides: the base top places 48,689
-such cells, so at most 4,868 may be added or moved. Sign-off's frozen check
+standard cells without fill and taps on both sides: release 1.1's base top places
+41,507 such cells, so at most 4,150 may be added or moved (release 1.0: 48,689 and
+4,868). Sign-off's frozen check
 counts no fill cell (a probe that removed one fill cell and moved another
 and one inverter read 0 cells removed and 1 moved), and the ECO touches no
 tap.
@@ -899,8 +903,9 @@ tap.
 The ECO runs in three steps on the base's final top (``eco/``). The first
 opens the column's M7 blockage, puts the 434 result pins on M7 at the north
 edge in the order of ``eco/north_pins.txt``, spread over the column's free
-tracks (461, leaving empty the track beside each reserved stripe, and four on
-each side of ``m_axis_res_tready``), and reroutes their nets. The band's M7
+tracks (519, leaving empty the track beside each reserved stripe, the first 24 at
+the column's west edge, and four on each side of ``m_axis_res_tready``), and
+reroutes their nets. The band's M7
 supply straps in the column reach up to the slices' edge, and above that edge
 a net can only continue on its own M7 track, so the step cuts those straps,
 their vias and the supply pins on them back to just above the highest M6
@@ -911,10 +916,15 @@ output a strong SLVT buffer in the band and a repeater in the channel between
 the slice rows. Outputs that carry one value (tvalid with ``tkeep[23:0]``, and
 ``tkeep[47:24]``) are fanned out in the channel instead, over one wire up the
 column for each group. ``m_axis_res_tready`` gets a buffer at its pin, a
-repeater in the channel and one at the foot of its track, and the two clock
-gates whose enables it reaches get their own copies of the gates in between,
-beside them. It then repairs on extracted parasitics, aiming at 10 ps of setup
-slack, and fills. The third writes the final database and views.
+repeater in the channel and one at the foot of its track, which drives the loads of
+the base's input buffer itself; that buffer, the base's hold delay cells at the input
+and the base's hold cells between tready and the registers and clock gates it reaches
+are taken out, since the base's tready pin lay beside those registers and the
+revision's route down the column comes on top. The two clock gates whose enables it reaches get their own
+copies of the logic gates in between (buffers and delay cells are passed), beside
+them. It then repairs on extracted parasitics, aiming at 10 ps of setup
+slack, with the result outputs taken 40 ps tighter than their budget for the
+reference that flat timing uses, and fills. The third writes the final database and views.
 
 ``m_axis_res_tready`` sets the revision's hardest path. It feeds the enables
 of the merge's output and skid clock gates, which the tree clocks about 170 ps
@@ -924,13 +934,16 @@ wires down the column are mostly capacitance to their neighbours when the bus
 runs two tracks away, so each runs in a lane of four empty M7 tracks a side
 over the slices, and so do the risers of the two fanned groups. The router
 lays them first, and M7 blockages then keep the lanes while the neighbours'
-wires are routed again, and are removed after. With the lanes the path passes
-at SS by 15.4 ps at sign-off (it missed by 7.4 ps with the bus two tracks
-away). Flat timing counts the port budgets from the mean clock arrival over
-the slices' registers too, about 33 ps before the top's own, and the SLVT
-buffers and the moved inverters give the outputs that margin. The data
-outputs' channel repeaters stay LVT, since some 400 of them share 48 um of the
-channel, where SLVT raised the static drop over 1% (runs record ECO revision,
+wires are routed again, and are removed after. With the lanes the path passed
+at SS by 15.4 ps at sign-off in release 1.0 (it missed by 7.4 ps with the bus two
+tracks away), and the revision's worst path passes by 9.6 ps in release 1.1.
+Flat timing counts the port budgets from the mean clock arrival over
+the slices' registers too. On the result outputs that reads about 40 ps tighter than
+the revision's own timing (on ``tdata[101]`` the reference arrived 15.5 ps earlier and
+had 24.2 ps less reconvergence credit), so the routed repair takes those outputs 40 ps
+tighter; the SLVT buffers and the moved inverters serve the same end. The data
+outputs' channel repeaters stay LVT, since some 400 of them share the column's width of
+the channel, where SLVT raised the static drop over 1% (runs record ECO revision,
 result port north).
 
 Clocking
@@ -999,8 +1012,11 @@ Both missed the plan, and three ways came nearest within the allowed range,
 so ``WAYS`` is 3. Every unit is built at the size that this specification
 gives, so the plan's figure is corrected below from the built layouts rather
 than the design cut to fit it. The counts in the rest of this section come
-from the final layouts of the RTL freeze (commit f899daf, rebuilt unchanged
-since), read by ``scripts/cell_classes.py``.
+from the final layouts of release 1.1, which stitches the scan chains by clock
+leaf (Hold cells), beside those of release 1.0 (the layouts of the RTL freeze,
+commit f899daf, rebuilt unchanged up to release 1.0), all read by
+``scripts/cell_classes.py``. The RTL and the synthesized slice are the same in
+both releases.
 
 The engine is built from four hardened slices and the top, and the top places the
 slices as blocks. Its size is therefore the cell count of one slice taken four times
@@ -1036,13 +1052,32 @@ at clock pins, and no other buffer or inverter does. Fill cells are never part o
 total. The counts agree exactly with the flow's stage summaries after placement and at
 the final stage in cells, taps, flops, macros and SLVT cells, and at synthesis with the
 synthesis report's cell mix. The summaries' buffers figure is not a class, since it counts the
-``BUF`` and ``HB`` masters of every class and leaves inverters out. In the final slice
-it holds the 8,211 hold cells, the 513 tree buffers and 913 of the 1,541 repair buffers
-(the other 628 are inverters). Note that hold repair resizes some port buffers to delay
-cells (139 in the slice, 51 in the top), which stay repair buffers here.
+``BUF`` and ``HB`` masters of every class and leaves inverters out. Note that hold
+repair resizes some port buffers to delay cells, which stay repair buffers here.
 
 Cells of each level
 ~~~~~~~~~~~~~~~~~~~
+
+Release 1.1:
+
+=============== ============ ============ ============ ============ ============ ============
+Class           Slice,       Slice,       Slice,       Top,         Top,         Top,
+                synthesis    placement    final        synthesis    placement    final
+=============== ============ ============ ============ ============ ============ ============
+logic           13,433       13,353       13,414       21,884       21,700       21,622
+flops           7,810        7,810        7,810        12,194       12,194       12,194
+clock gates     34           34           34           58           58           58
+taps            0            2,202        2,202        0            4,076        4,076
+tree buffers    0            0            529          0            0            788
+hold cells      0            0            1,097        0            0            2,507
+repair buffers  4            1,852        1,682        52           4,096        4,322
+ties            1            0            0            2            16           16
+**Total**       **21,282**   **25,251**   **26,768**   **34,190**   **42,140**   **45,583**
+Taps aside      21,282       23,049       24,566       34,190       38,064       41,507
+Fill            0            0            112,383      0            0            529,139
+=============== ============ ============ ============ ============ ============ ============
+
+Release 1.0:
 
 =============== ============ ============ ============ ============ ============ ============
 Class           Slice,       Slice,       Slice,       Top,         Top,         Top,
@@ -1063,11 +1098,11 @@ Fill            0            0            129,049      0            0           
 
 The flop count is the same at every stage of both levels, because the scan swap
 replaces each flop by its scan twin. The top's 18 synchronizer flops stay plain. The
-repair stage after placement removes some of the buffers that placement added (the
-slice's summaries read 25,301 cells after placement and 25,137 after repair), so the
-final stage holds fewer repair buffers than placement does. Synthesis writes its own
-inverters as logic, which the synthesis report's cell mix counts as buffers (4,358 in
-the slice and 6,726 in the top).
+repair stage after placement removes some of the buffers that placement added, so the
+final stage can hold fewer repair buffers than placement does. Synthesis writes its own
+inverters as logic, which the synthesis report's cell mix counts as buffers. The top's
+synthesis differs from release 1.0's by six cells, since it reads the slice's new timing
+views. The slice has fewer taps in release 1.1 because its outline is smaller.
 
 Engine cell count
 ~~~~~~~~~~~~~~~~~
@@ -1076,16 +1111,17 @@ Engine cell count
 Stage        Slice        Top          Engine, 4 slices       Engine, taps aside
                                        and the top
 ============ ============ ============ ===================== ====================
-Synthesis    21,282       34,196       119,324               119,324
-Placement    25,301       42,177       143,381               130,044
-Final        33,749       52,738       187,734               174,397
+Synthesis    21,282       34,190       119,318               119,318
+Placement    25,251       42,140       143,144               130,260
+Final        26,768       45,583       152,655               139,771
+Final, 1.0   33,749       52,738       187,734               174,397
 ============ ============ ============ ===================== ====================
 
-The engine's planned size is therefore the final count without fill: 187,734 cells,
-that is 33,749 for each slice and 52,738 for the top, taps included. It replaces the
-estimate of about 111,000 (24,000 a slice and 15,000 at the top), and it is the figure
-that the stage summaries report. The design keeps the size it was built at, so only the
-plan's figure changes.
+The engine's planned size is therefore the final count without fill: 152,655 cells,
+that is 26,768 for each slice and 45,583 for the top, taps included (release 1.0:
+187,734). It replaces the estimate of about 111,000 (24,000 a slice and 15,000 at the
+top), and it is the figure that the stage summaries report. The design keeps the size it
+was built at, so only the plan's figure changes.
 
 Where the estimate fell short
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1093,29 +1129,29 @@ Where the estimate fell short
 =========== ========== ============ ========== ==================
 Level       Estimate   Synthesis    Final      Final over estimate
 =========== ========== ============ ========== ==================
-Slice       24,000     21,282       33,749     +9,749 (+41%)
-Top         15,000     34,196       52,738     +37,738 (+252%)
-Engine      111,000    119,324      187,734    +76,734 (+69%)
+Slice       24,000     21,282       26,768     +2,768 (+12%)
+Top         15,000     34,190       45,583     +30,583 (+204%)
+Engine      111,000    119,318      152,655    +41,655 (+38%)
 =========== ========== ============ ========== ==================
 
-The slice's synthesized netlist is 2,718 cells under its estimate. It falls short only
-after synthesis, where the layout adds 12,467 cells. The top is already 19,196 cells
-over at synthesis and adds 18,542 more in the layout:
+The slice's synthesized netlist is 2,718 cells under its estimate and its final one
+2,768 over. The top is already 19,190 cells over at synthesis and adds 11,393 more in
+the layout:
 
-=================================== ========== ========== =============
-Added after synthesis               Slice      Top        Engine
-=================================== ========== ========== =============
-Hold cells                          8,211      10,060     42,904
-Taps                                2,322      4,049      13,337
-Repair buffers                      1,537      3,836      9,984
-Tree buffers                        513        787        2,839
-Ties                                −1         +14        +10
-Logic, net change in repair         −115       −204       −664
-**Total**                           12,467     18,542     68,410
-=================================== ========== ========== =============
+=================================== ========== ========== ============= =============
+Added after synthesis               Slice      Top        Engine        Engine, 1.0
+=================================== ========== ========== ============= =============
+Hold cells                          1,097      2,507      6,895         42,904
+Taps                                2,202      4,076      12,884        13,337
+Repair buffers                      1,678      4,270      10,982        9,984
+Tree buffers                        529        788        2,904         2,839
+Ties                                −1         +14        +10           +10
+Logic, net change in repair         −19        −262       −338          −664
+**Total**                           5,486      11,393     33,337        68,410
+=================================== ========== ========== ============= =============
 
-Hold cells are the largest part in both levels, and most of them sit on the scan
-chains (see Hold cells below).
+Taps are now the largest part in the slice and repair buffers at the top. Release 1.0's
+hold cells sat mostly on the scan chains (see Hold cells below).
 
 The synthesized netlists by unit are given below. Flops, clock gates and macros are
 counted exactly by their instance names, which keep the RTL paths. The logic column is
@@ -1182,41 +1218,60 @@ The match buffer holds 4,053 entry flops (21 entries of 193 bits) and the bucket
 Hold cells
 ~~~~~~~~~~~
 
-Hold cells make up 24.3% of the final slice and 19.1% of the final top. We followed each
-hold cell through buffers and inverters to the flop and macro pins it feeds, and counted
-it with the group that holds most of those pins.
+We followed each hold cell through buffers and inverters to the flop and macro pins it
+feeds, and counted it with the group that holds most of those pins. In release 1.0, hold
+cells made up 24.3% of the final slice and 19.1% of the final top; in release 1.1 they
+make up 4.1% and 5.5%.
 
-=================================================== ========== ==============
-Slice endpoints                                     Hold cells Endpoint pins
-=================================================== ========== ==============
-Scan inputs (SI) of the match buffer entries        5,626      3,703
-Scan inputs (SI) of the other flops                 1,850      1,482
-Input register data from the slice ports            297        169
-Table macro write data (``wd_in``)                  251        292
-Emit stage data from the table capture flops        94         96
-Compare stage data from the read stage              70         70
-Others                                              23
-**Total**                                           8,211
-=================================================== ========== ==============
+=================================================== ========== ======== ========== ========
+Slice endpoints                                     1.0: cells 1.0:     1.1: cells 1.1:
+                                                               pins                pins
+=================================================== ========== ======== ========== ========
+Scan inputs (SI) of the match buffer entries        5,626      3,703    201        200
+Scan inputs (SI) of the other flops                 1,850      1,482    98         96
+Input register data from the slice ports            297        169      329        171
+Table macro write data (``wd_in``)                  251        292      214        291
+Emit stage data from the table capture flops        94         96       103        103
+Compare stage data from the read stage              70         70       83         83
+Others                                              23                  69
+**Total**                                           8,211               1,097
+=================================================== ========== ======== ========== ========
 
-=================================================== ========== ==============
-Top endpoints                                       Hold cells Endpoint pins
-=================================================== ========== ==============
-Scan inputs (SI) of the merge FIFO entries          5,397      4,030
-Scan inputs (SI) of the other flops                 2,719      2,264
-Merge input registers from the slices' records      837        257
-Ingest registers from the ``s_axis_*_tdata`` ports  631        577
-Pick registers                                      209        166
-Queue register file inputs (addresses, data and     168        210
+=================================================== ========== ======== ========== ========
+Top endpoints                                       1.0: cells 1.0:     1.1: cells 1.1:
+                                                               pins                pins
+=================================================== ========== ======== ========== ========
+Scan inputs (SI) of the merge FIFO entries          5,397      4,030    181        170
+Scan inputs (SI) of the other flops                 2,719      2,264    262        205
+Merge input registers from the slices' records      837        257      365        218
+Ingest registers from the ``s_axis_*_tdata`` ports  631        577      1,034      552
+Pick registers                                      209        166      252        290
+Queue register file inputs (addresses, data and     168        210      40         62
 enables)
-Others                                              99
-**Total**                                           10,060
-=================================================== ========== ==============
+Others                                              99                  373
+**Total**                                           10,060              2,507
+=================================================== ========== ======== ========== ========
 
-The scan shift paths take 7,476 hold cells in the slice (91%) and 8,116 in the top
-(81%). Each runs from a flop's output straight to the next flop's scan input, so it has
-no logic delay to meet the hold margin with. The shared padding at the table inputs
-comes to 116 cells in the slice and 14 at the queues' register files.
+In release 1.0 the scan shift paths took 7,476 hold cells in the slice (91%) and 8,116
+in the top (81%); in release 1.1 they take 299 and 443. Functional paths take 798 in the
+slice (735 in release 1.0) and 2,064 in the top (1,944). Many of release 1.0's cells
+on a shared driver's net fed scan inputs and data inputs at once and were counted with
+the scan inputs, so part of the functional rise is that count moving. The shared padding
+at the table inputs comes to 112 cells in the slice; the queues' register files need
+none at the top now (14 in release 1.0).
+
+The cause. Each chain link runs from a flop's QN straight to the next flop's scan input,
+with no logic on the way, but clock-to-output alone meets hold where the two flops share
+clock: the median clock-to-QN at FF is 31.5 ps against a library hold time of 6.3 ps,
+8 ps of uncertainty and the flow's 8 ps margin in the slice. Release 1.0 stitched the
+chains by location at placement, before the tree existed, so three links in four joined
+flops on different clock leaves. Between leaves the hold check meets the tree's skew
+between branches (median -4.8 ps in the slice) and the 5% derates on the two unshared
+branches (median -9.5 ps), about -14 ps together. None of release 1.0's links within one
+leaf missed hold before repair, and 4,552 of the 5,873 between leaves did (runs record
+Scan chain hold). Release 1.1 stitches the chains again once the tree is built, with
+each leaf's flops together, and pads the hold that remains before routing with the delay
+cells that give the most delay per area (HB3xp67 and HB4xp67).
 
 Sign-off's size figures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1255,45 +1310,58 @@ the pair pitch p. With a gap g between pairs and a core margin e::
     W_core   = WAYS * p + (WAYS - 1) * g
     W_slice  = W_core + 2 * e
 
-The floorplan script chooses c. At the least channel of 11.88 um three pairs
-make a core only 136 um wide, and so tall that the engine comes out narrower
-than high. The script therefore widens c in steps of 0.432 um until its
-estimate of the engine reaches a width over height of 1.15, the middle of the
-allowed range. In the trial placement at three ways this gave c = 22.25 um
-with g = 0 and e = 2.16 um, so p = 55.73 um, W_core = 167.18 um and
-W_slice = 171.50 um. The script now also keeps the pairs 2.16 um apart (twice
-the macro halo), because the tables' M4 edge shapes break the spacing rule
-where they abut, and the same search then settles on a slightly narrower c.
-
-The core height is the macro row plus the rows below it, which are sized for
-the 52% utilization. The script takes the synthesized cell area with the scan
-flops, adds 15% for what taps, buffering, repair, the clock tree and hold
-padding add later, and rounds the rows up to 2.16 um, so that the macro pins
-sit on M4 tracks::
+The core height is the macro row plus the rows below it, which hold the logic at
+the 52% utilization. The rows are whole multiples of 2.16 um, so that the macro
+pins sit on M4 tracks::
 
     A_macros = 2 * WAYS * 16.72 * 84.0          = 8,427 um2 at three ways
-    A_core   = A_macros + A_cells / 0.52
-    H_rows   = A_core / W_core - 84.0           (rounded up to 2.16 um)
+    A_cells  = (A_synth + A_scan) * (1 + growth)
+    H_rows   = (A_cells / 0.52 + A_macros) / W_core - 84.0   (in 2.16 um steps)
     H_core   = H_rows + 84.24
     H_slice  = H_core + 2 * e
 
-In the trial placement H_rows = 21.6 um, so the core is 167.18 × 105.84 um
-and the slice 171.50 × 110.16 um. The utilization came out as follows:
+A_synth is the synthesized cell area and A_scan what the scan swap adds. The
+growth is what taps, port buffers, repair, the tree and hold padding add by the
+final stage. Release 1.1 measured it on its own flow: with the chains stitched by
+clock leaf the final cells came to 4,605 um2 against 4,134 um2 of synthesized cells
+with their scan twins, 11.4% more. Release 1.0, stitched by location, grew 20.7%
+(4,989 um2), and its floorplan allowed 20%.
+
+At the least channel of 11.88 um three pairs make a core only 136 um wide, and so
+tall that the engine comes out narrower than high. The floorplan script
+(``flow/hje_slice/floorplan.tcl``) therefore tries channels from 11.88 um up in
+steps of 0.432 um and, for each, the whole number of 2.16 um rows nearest to H_rows
+and one row more or less. It estimates the engine for each outline, with the top's
+band taken at release 1.0's area (about 23,900 um2, queues included), and of the
+outlines whose engine lies within 0.05 of 1.15 wide to high (the middle of the
+allowed 1.0 to 1.3) takes the one whose planned utilization lies nearest 52%. The
+pairs keep 2.16 um apart (twice the macro halo), because the tables' M4 edge shapes
+break the spacing rule where they abut, so g = 2.16 um, and e = 2.16 um.
+
+In release 1.1 this gives c = 21.82 um, p = 55.30 um, H_rows = 17.28 um, a core of
+170.21 × 101.52 um and a slice of 174.53 × 105.84 um (18,472 um2), planned at 52.0%
+with an engine estimate 1.180 wide to high. Release 1.0's search, which widened c
+only until the estimate reached 1.15 and rounded the rows up, gave a core of
+167.62 × 108.00 um and a slice of 171.94 × 112.32 um (19,312 um2). The utilization
+of release 1.1's slice came out as follows (the flow's stage summaries):
 
 ==================================== ====== ================= =================
 Stage                                Cells  Specification's   Sign-off's
                                             figure            ``utilisation_pct``
 ==================================== ====== ================= =================
-Placement                            25,122 47.0%             72.2%
-Repair                               24,968 47.1%             72.3%
-Trial clock tree and hold repair     30,391 51.6%             74.7%
+Placement                            25,251 49.4%             74.1%
+Repair                               24,994 49.3%             74.0%
+Clock tree and hold repair           26,323 51.6%             75.2%
+Final                                26,768 52.3%             75.6%
 ==================================== ====== ================= =================
 
-The specification's figure is within 0.4 points of the 52% target at the
-trial tree, and sign-off's reading of the same slice is 74.7%.
+The final slice is at 52.3% by this specification's definition, within 0.3 points
+of the target (release 1.0's final slice: 51.6% in its larger outline). Sign-off
+reads 75.6% on the same slice. Its own run of the final layout reports
+``utilisation_pct`` as 75.55%.
 
 The 377 pins of a slice fit along its south edge with room to spare. At two
-M5 tracks (0.048 um pitch) each they need 36 um of the 171.50 um edge.
+M5 tracks (0.048 um pitch) each they need 36 um of the 174.53 um edge.
 
 Engine size
 -----------
@@ -1301,26 +1369,30 @@ Engine size
 With a column channel g_c, a row channel g_r, a core margin m, a band of
 height H_band and a north strip H_north::
 
-    W_engine = 2 * W_slice + g_c + 2 * m
+    W_engine = 2 * W_slice + g_c + 2 * m     (then to the M7 pattern, below)
     H_engine = H_band + 2 * H_slice + g_r + H_north + 2 * m
 
-============ ============ =============================================
-Term         Value (um)   Origin
-============ ============ =============================================
-W_slice      171.50       Slice size
-H_slice      110.16       Slice size
-g_c          2.16         no slice pin faces the column channel
-g_r          10.80        the north slices' pins and repeaters
-H_north      5.40         rows kept free for the ECO's buffers
-m            2.16
-H_band       69.12        the top's cells at 45% of the band's rows
-============ ============ =============================================
+============ ============ ============ =============================================
+Term         1.1 (um)     1.0 (um)     Origin
+============ ============ ============ =============================================
+W_slice      174.53       171.94       Slice size
+H_slice      105.84       112.32       Slice size
+g_c          2.16         2.16         no slice pin faces the column channel
+g_r          10.80        10.80        the north slices' pins and repeaters
+H_north      5.40         5.40         rows kept free for the ECO's buffers
+m            2.16         2.16
+H_band       66.96        69.12        the top's cells at 45% of the band's rows
+============ ============ ============ =============================================
 
-This gives an engine of 350.35 × 314.28 um, 1.115 wide to high, in the
-trial placement at three ways, with the top's cell area taken 35% above the
+The width comes to 355.54 um in release 1.1. The floorplan then widens the east core
+margin by 0.96 um, so that the die's east edge lies 0.144 um into a reserved M7
+stripe, as release 1.0's edge did by chance (below). This gives an engine of
+356.50 × 299.16 um (106,649 um2), 1.192 wide to high, against release 1.0's
+350.35 × 314.28 um (110,109 um2, 1.115). The top's cell area is taken 35% above the
 netlist's for taps, repair and the tree. A first fit that took 12% gave a band
 of 58.32 um and an engine of 349.49 × 299.16 um (1.168), and missed timing at
-the merge by 75 ps after repair, so the band was made taller.
+the merge by 75 ps after repair, so the band was made taller. Release 1.1 keeps the
+band's sizing; the band is lower only because the slices are wider.
 
 The band is sized for the top's cells at 45% of its rows, looser than the
 slice because it carries the ingest buses, the records of all four slices and
@@ -1329,26 +1401,32 @@ the result bus along its length, beside the 16 queue macros::
     H_band = (A_top / 0.45 + 16 * 8.36 * 28.0) / (2 * W_slice + g_c)
 
 rounded up to 2.16 um. The aspect limit of 1.3 alone would need only
-28.08 um, so the band is set by the top's cells. Each column's eight queue
+about 28 um, so the band is set by the top's cells. Each column's eight queue
 macros stand in four facing pairs at the bottom of the band, 84.24 um of the
-column's 171.50 um.
+column's 174.53 um.
 
-M7 has a 0.064 um pitch, so the engine's 350.35 um hold 5,474 M7 tracks, of
-which 16 in every 48 are blocked (1,824 tracks, 33.3%). The M7 supply straps
+M7 has a 0.064 um pitch, so the engine's 356.50 um hold 5,570 M7 tracks, of
+which 16 in every 48 are blocked, and the last stripe is cut by the east edge
+(1,858 tracks, 33.4%). The M7 supply straps
 are pairs of 0.544 um straps in the free part of the pattern, one pair every
 6.144 um, with the extra straps over the slices that Power grid describes.
 Each north slice has 377 signals, which cross the south slice below it on M7.
-Over one slice width about 1,790 tracks are free of the blockages, so these
+Over one slice width about 1,820 tracks are free of the blockages, so these
 buses take 21% of them, or about 35% once the straps are counted.
 
 After the ECO the result port's 434 signals run up the east side to the north
-edge. At two thirds of the tracks free they need at least 41.7 um of M7 width,
-and the floorplan keeps a column 48 um wide, which has 500 tracks free of the
-blockages. The grid generator keeps the supply straps out of the column's
-blockage, so above the band all 500 tracks stay free, and the east 48 um of
-``u_slice1`` and ``u_slice3`` get their supply from the straps to the west.
-In the band the straps do run through the column, up to the slices' edge, and
-the ECO cuts them back (ECO revision).
+edge. At two thirds of the tracks free they need at least 41.7 um of M7 width.
+Release 1.0's column was 48 um wide and left 461 tracks free of the blockages and
+one track clear of every stripe (the ECO leaves the track beside a stripe empty),
+19 more than the 434 wires and tready's 8 lane tracks. On release 1.1's base that
+was too few for the lanes that the ECO keeps beside tready's and the risers' long
+runs (runs record Scan chain hold, builds C to G), so the column is now 54.144 um
+wide, two reservation periods more, and leaves 519 tracks free. It grows to the
+west, over 6.144 um more of ``u_slice1`` and ``u_slice3``. The grid generator
+keeps the supply straps out of the column's blockage, so above the band all those
+tracks stay free, and the east part of the east slices gets its supply from the
+straps to the west. In the band the straps do run through the column, up to the
+slices' edge, and the ECO cuts them back (ECO revision).
 
 Timing budgets
 --------------
@@ -1419,4 +1497,9 @@ which is the slice as built, at 51.6% utilization (74.1% by sign-off's
 ``utilisation_pct``). The engine around four such slices, with the 69.12 um
 band, the 10.80 um row channel, the 5.40 um north strip and 2.16 um margins,
 is 350.35 x 314.28 um, 110,108 um2, 1.115 wide to high.
+
+These are release 1.0's outlines. Release 1.1, whose hold cells on the scan chains fell
+from 7,476 to 299 a slice, derives the slice outline again from its own final cell area
+(Slice size): 174.53 × 105.84 um at 52.3%, in an engine of 356.50 × 299.16 um
+(Engine size).
 

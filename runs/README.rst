@@ -386,3 +386,54 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 17 (base)
      - 0
      - 110,108
+   * - Release 1.1 trials and builds T1 to L, scan chains by clock leaf, new outline
+       (``scan-hold.rst``)
+     - all three
+     - final stage of each; flow figures
+     - see record
+     - 0
+     - see record
+     - 6 (base, build L)
+     - 0 router violations (L)
+     - 18,472 (slice), 106,649
+   * - Release 1.1 slice, whole sign-off with --record, then --release
+       (``release-1.1.rst``)
+     - hje_slice
+     - GDS; SIGNOFF PASS (28), then SIGNOFF PASS with --release (29)
+     - +104.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 18,472
+   * - Release 1.1 base top, whole sign-off with --record (``release-1.1.rst``)
+     - hje
+     - GDS; 28 pass, levels fails (the slice's GDS rewritten since its run); power
+       written again with the slice's run present
+     - +26.5
+     - 0
+     - +10.0
+     - 6
+     - 0
+     - 106,649
+   * - Release 1.1 revision, whole sign-off with --record, channel repeaters BUFx12f
+       (``release-1.1.rst``)
+     - hje_eco
+     - GDS; stopped after IR failed (1.01% VDD, 1.05% VSS); slack, electrical, frozen,
+       LVS passed
+     - --
+     - 0
+     - --
+     - 0 edges after repair
+     - not reached
+     - 106,649
+   * - Release 1.1 revision, whole sign-off with --record, channel repeaters BUFx6f
+       (``release-1.1.rst``, ``eco-revision.rst``)
+     - hje_eco
+     - GDS; SIGNOFF PASS (30)
+     - +9.6
+     - 0
+     - +7.1
+     - 0 edges after repair
+     - 0
+     - 106,649

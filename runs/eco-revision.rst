@@ -421,3 +421,55 @@ them, nothing. With the slice's run present, as in ``make signoff``, the base to
 run had meanwhile written 134.3 mW into ``runs/signoff.csv``, which the record check of
 ``make signoff`` on db6d0cd then failed (``make-signoff.rst``); the power figures of both
 tops were written again from runs with the slice's run present.
+
+Release 1.1: the revision made again on the new base
+-----------------------------------------------------
+
+The same ``eco/`` steps ran on release 1.1's base top (356.50 × 299.16 um, 41,507
+placed cells, so at most 4,150 cells added or moved). Three changes were needed, each from
+a failing run (runs record Scan chain hold, builds A to L):
+
+- The revision copies the gates between tready and the two clock gates' enables. The
+  base's hold repair had put delay cells on tready's paths (an HB3xp67 on its input net
+  in build A, 78 ps at SS), and the copies took them along: the copies now pass delay
+  cells as they pass buffers, and the foot repeater also drops the base's delay cells at
+  tready's input and the base's hold cells further on, up to the registers and clock
+  gates that tready reaches (five in this base). In the base tready's pin lay beside
+  those registers; here its route down the column comes on top.
+- The column is 54.144 um wide (519 free M7 tracks; release 1.0: 48 um, 461), and the
+  pins start 24 free tracks east of its west edge. Release 1.1's bases left the lanes'
+  displaced neighbours without a track there and beside the risers, and the routes ended
+  with shorts (builds C to E and J).
+- The routed repair takes the result outputs 40 ps tighter than their budget, for the
+  reference that flat timing takes from the slices' registers too (build H: flat timing
+  -22.8 ps on ``tdata[101]``).
+
+- The data outputs' channel repeaters are BUFx6f instead of BUFx12f: with the column 6 um
+  wider, BUFx12f there took the static drop to 1.01% on VDD and 1.05% on VSS.
+
+Whole sign-off with ``--record`` of the revision on release 1.1's base (commit 856a912's
+layout): SIGNOFF PASS, 30 checks. Figures against release 1.0's run 22:
+
+================================ ==================== ====================
+Figure                           Release 1.1          Release 1.0
+================================ ==================== ====================
+Setup at SS                      +9.6 ps              +15.4 ps
+Hold at FF                       +7.1 ps              +4.1 ps
+Shift setup at SS                +4,297.6 ps          +4,262.2 ps
+Worst path                       tready to
+                                 ``u_counters.beat_q``
+IR drop, VDD and VSS             0.84%, 0.87%         0.86%, 0.88%
+Power at TT                      332.41 mW            332.04 mW
+Cells added, moved               849, 373 (1,222)     845, 354 (1,199)
+Bound on added plus moved        4,150                4,868
+Removed, resized                 55, 322              50, 318
+Nets rerouted                    2,082                2,026
+Frozen: ports, logic, tree,      0 changes            0 changes
+outline
+SLVT share of the top            5.9%                 5.2%
+Flat timing, setup SS / hold FF  +12.5 / +7.9 ps      +5.6 / +4.6 ps
+================================ ==================== ====================
+
+Setup at SS is 5.8 ps below release 1.0's, 0.8 ps more than the 5 ps that release 1.1
+aimed to keep; the revision's routed repair aims at 10 ps of setup, and sign-off read
+0.4 ps under it on tready's path into the beat counter. It was not run again.

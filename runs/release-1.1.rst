@@ -1,0 +1,67 @@
+Release 1.1: record and release runs
+====================================
+
+All runs below are on the layouts of release 1.1, built by ``make`` in the working
+checkout (commit 37dbf78 for the design, rebuilt unchanged since), each into its own
+output folder, at ``-j 10`` or ``-j 12``.
+
+Slice
+-----
+
+Whole run with ``--record`` (commit 2ac4e82's layout of the slice, the same DEF as now)::
+
+    SIGNOFF PASS hje_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the slice's moved figures into ``runs/signoff.csv``: setup +104.5 ps at SS
+(release 1.0: +60.4), hold +10.8 ps at FF (+9.8), die 18,472 um2 (19,312), 49.30 mW
+(49.22). Shift mode: setup +6,173.9 ps at SS (+6,225.3), hold +10.8 ps at FF.
+
+The slice's layout was then rebuilt by ``make`` with the same DEF but a new GDS file,
+and the top's levels check failed on it ("no run of its own has judged this GDS"). The
+slice's release run went next, on that GDS, into ``build/signoff/hje_slice``::
+
+    SIGNOFF PASS hje_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the lock and the record (against the figures above) among the checks passed, and
+IR drop 0.43% on VDD and 0.42% on VSS (limit 2%).
+
+Base top
+--------
+
+Whole run with ``--record``, before the slice's release run::
+
+    FAIL  levels       0 of 1 items passed
+            fail hje_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL hje (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: setup +26.5 ps at SS (release 1.0: +30.5), hold +10.0 ps at FF
+(+8.8), shift setup +4,297.6 ps at SS (+4,262.2), DRC, LVS, the goals. Without the slice's
+own run the power check counts the slices at nothing, so its power figure (134.5 mW) was
+written again by ``--only power,ir --record`` with the slice's release run in place:
+331.69 mW (331.19), IR drop 0.74% on VDD and 0.50% on VSS (limit 1%).
+
+Revision
+--------
+
+The first whole run with ``--record`` on the revision (channel repeaters BUFx12f, as in
+release 1.0) was stopped once IR had failed::
+
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.0104 % (at most 1), 7.07 mV at eco_result_channel_238_buffer (330.912, 184.41)
+            fail drop/VSS: 1.047 % (at most 1), 7.33 mV at eco_result_channel_238_buffer (330.912, 184.14)
+
+Slack, electrical, frozen, LVS and the other checks that had finished passed. The 54 um
+column leaves the M7 straps over the row channel 6 um further west than release 1.0's
+48 um did, and the drop is highest among the data outputs' channel repeaters. They are
+now BUFx6f, whose internal power is lower while the wire they drive stays (commit
+856a912).
+
+Whole run with ``--record`` on the revision with BUFx6f channel repeaters (layout of
+commit 856a912), with the slice's release run in ``build/signoff/hje_slice``::
+
+    SIGNOFF PASS hje_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +9.6 ps at SS (tready into ``u_counters.beat_q``; release 1.0: +15.4), hold +7.1 ps
+at FF (+4.1), shift setup +4,297.6 ps at SS, IR drop 0.84% on VDD and 0.87% on VSS, power
+332.41 mW, frozen: 0 changes in ports, logic, clock tree and outline, 849 cells added and
+373 moved (1,222, at most 4,150), goals and levels passed.

@@ -65,3 +65,12 @@ Setup +9.6 ps at SS (tready into ``u_counters.beat_q``; release 1.0: +15.4), hol
 at FF (+4.1), shift setup +4,297.6 ps at SS, IR drop 0.84% on VDD and 0.87% on VSS, power
 332.41 mW, frozen: 0 changes in ports, logic, clock tree and outline, 849 cells added and
 373 moved (1,222, at most 4,150), goals and levels passed.
+
+Hand-off
+--------
+
+``make handoff`` in the working checkout at commit 5f0a845 built both revisions' views
+(GDS, LEF, Liberty at SS, FF and TT each from a session of its own, netlist, SPEF, SDCs
+of both modes, pin table) and the slice's, in ``build/handoff/``. The revision's pin
+table lists the 434 result pins that moved with their old and new places; on the north
+edge they lie at x = 303.95 to 356.18 um.

@@ -437,3 +437,21 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 0 edges after repair
      - 0
      - 106,649
+   * - make signoff from a clean checkout of 58f6872, release 1.1 (``make-signoff.rst``)
+     - all three
+     - GDS; SIGNOFF PASS at all three levels, every own check passes
+     - +104.5 (slice), +26.5 (base), +9.6 (revision)
+     - 0
+     - +10.8 (slice), +10.0 (base), +7.1 (revision)
+     - 6 (base)
+     - 0
+     - 18,472 (slice), 106,649
+   * - Release 1.1 base top and revision, signoff run --release (``release-1.1.rst``)
+     - hje, hje_eco
+     - GDS; SIGNOFF PASS with --release (30 and 31 checks)
+     - +26.5 (base), +9.6 (revision)
+     - 0
+     - +10.0 (base), +7.1 (revision)
+     - 6 (base)
+     - 0
+     - 106,649

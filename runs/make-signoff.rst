@@ -215,3 +215,35 @@ revision c72e4a1b31c68751) and every verdict passed::
     targets-eco: PASS
 
 The record checks of both tops passed against the power figures written again at 5edf365.
+
+Eighth run, commit 58f6872: release 1.1
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=10`` in a fresh clone of commit 58f6872 (the layouts and
+configurations of design commit 856a912) with an empty ``build/`` took 63 minutes. It
+rebuilt all three layouts byte for byte against the working checkout (final DEFs, first
+16 hex digits of SHA-256: slice acead09ad9816676, top df494a1558709702, revision
+c93379607cb85d6b) and every verdict passed::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: PASS (SIGNOFF PASS hje_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: PASS
+    targets-eco: PASS
+
+The figures in its three ``report.json`` files equal the record runs' of
+``release-1.1.rst``: setup at SS +104.5 / +26.5 / +9.6 ps and hold at FF +10.8 / +10.0 /
++7.1 ps (slice / top / revision), shift setup at SS +6,173.9 / +4,297.6 / +4,297.6 ps,
+IR drop 0.43% / 0.74% / 0.87%, power 49.30 / 331.69 / 332.41 mW, DRC 0 at each level.
+Flat timing: base +35.8 ps setup at SS and +10.3 ps hold at FF, revision +12.5 and
++7.9 ps. The record checks of all three levels passed against ``signoff.csv``.

@@ -66,6 +66,30 @@ at FF (+4.1), shift setup +4,297.6 ps at SS, IR drop 0.84% on VDD and 0.87% on V
 332.41 mW, frozen: 0 changes in ports, logic, clock tree and outline, 849 cells added and
 373 moved (1,222, at most 4,150), goals and levels passed.
 
+Release runs of the tops
+------------------------
+
+``signoff run --release`` in the working checkout at commit 17b18ab (the layouts of
+856a912, the same final DEFs as ``make signoff``'s clean checkout in
+``make-signoff.rst``), each into its own output folder at ``-j 12``, with the slice's
+release run above in ``build/signoff/hje_slice`` and the lock compared.
+
+Base top, 22 minutes::
+
+    SIGNOFF PASS hje: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock (3 of 3), levels (the slice's GDS judged by its own run) and the record (18 of
+18, against the figures above, power 331.69 mW included) passed with every other check;
+the figures equal the record run's: setup +26.5 ps at SS, hold +10.0 ps at FF.
+
+Revision, 23 minutes::
+
+    SIGNOFF PASS hje_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock (2 of 2), frozen (4 of 4: ports, logic, clock tree and outline), levels, goals
+(3 of 3, 1,222 cells changed against 4,150) and the record (19 of 19) passed with every
+other check: setup +9.6 ps at SS, hold +7.1 ps at FF, as in the record run.
+
 Hand-off
 --------
 

@@ -29,8 +29,11 @@ set west_margin_tracks 24
 
 # Setup slack (ps) that the routed repair aims for. Sign-off's extraction reads the long
 # single wires in the column up to 10 ps slower than the flow's, and the paths from tready
-# through the base's gates move by as much between runs that reroute the column.
-set eco_setup_margin 10
+# through the base's gates move by as much between runs that reroute the column. Aiming at
+# 10 ps, release 1.1's first revision read +9.6 ps at sign-off (tready into the beat
+# counter), under the aim of staying within 5 ps of release 1.0's +15.4 ps; 16 ps closes
+# that gap with the same allowance.
+set eco_setup_margin 16
 
 # How much tighter the routed repair takes the result outputs than the revision's SDC, for
 # the reference of flat timing (eco/repair.tcl), in ps

@@ -922,8 +922,8 @@ and the base's hold cells between tready and the registers and clock gates it re
 are taken out, since the base's tready pin lay beside those registers and the
 revision's route down the column comes on top. The two clock gates whose enables it reaches get their own
 copies of the logic gates in between (buffers and delay cells are passed), beside
-them. It then repairs on extracted parasitics, aiming at 10 ps of setup
-slack, with the result outputs taken 40 ps tighter than their budget for the
+them. It then repairs on extracted parasitics, aiming at 16 ps of setup
+slack (sign-off read tready's paths up to 1.6 ps slower than the flow), with the result outputs taken 40 ps tighter than their budget for the
 reference that flat timing uses, and fills. The third writes the final database and views.
 
 ``m_axis_res_tready`` sets the revision's hardest path. It feeds the enables
@@ -936,7 +936,8 @@ over the slices, and so do the risers of the two fanned groups. The router
 lays them first, and M7 blockages then keep the lanes while the neighbours'
 wires are routed again, and are removed after. With the lanes the path passed
 at SS by 15.4 ps at sign-off in release 1.0 (it missed by 7.4 ps with the bus two
-tracks away), and the revision's worst path passes by 9.6 ps in release 1.1.
+tracks away), and the revision's worst path passes by 18.4 ps in release 1.1, whose
+routed repair aims at 16 ps.
 Flat timing counts the port budgets from the mean clock arrival over
 the slices' registers too. On the result outputs that reads about 40 ps tighter than
 the revision's own timing (on ``tdata[101]`` the reference arrived 15.5 ps earlier and

@@ -455,3 +455,33 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 6 (base)
      - 0
      - 106,649
+   * - Release 1.1 R1: the revision's routed repair aims at 16 ps, slack check, then whole
+       sign-off with --record (``release-1.1-aims.rst``, ``eco-revision.rst``)
+     - hje_eco
+     - GDS; SIGNOFF PASS (30)
+     - +18.4
+     - 0
+     - +7.1
+     - 0 edges after repair
+     - 0
+     - 106,649
+   * - Release 1.1 S1: slice outputs repaired 220 ps tighter at the clock stage; slack checks
+       of the slice and the top (``release-1.1-aims.rst``)
+     - hje_slice, hje
+     - final stage; slack only
+     - +89.4 (slice), +46.1 (top); slice shift +6,243.2
+     - 0
+     - +10.9 (slice), +6.3 (top)
+     - not read
+     - not run
+     - 18,472 (slice), 106,649
+   * - Release 1.1 S1 and S1b: the revision on S1's top, then with the whole cone to the
+       clock gates copied (``release-1.1-aims.rst``)
+     - hje_eco
+     - final step (S1); routed repair (S1b), final extraction stopped on 7 shorts
+     - -72.3 (S1), +5.1 (S1b), flow figures
+     - --
+     - +5.4 (S1), +5.2 (S1b)
+     - --
+     - 23 router violations (S1b)
+     - 106,649

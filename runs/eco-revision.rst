@@ -450,26 +450,53 @@ a failing run (runs record Scan chain hold, builds A to L):
 Whole sign-off with ``--record`` of the revision on release 1.1's base (commit 856a912's
 layout): SIGNOFF PASS, 30 checks. Figures against release 1.0's run 22:
 
-================================ ==================== ====================
-Figure                           Release 1.1          Release 1.0
-================================ ==================== ====================
-Setup at SS                      +9.6 ps              +15.4 ps
-Hold at FF                       +7.1 ps              +4.1 ps
-Shift setup at SS                +4,297.6 ps          +4,262.2 ps
+================================ ====================== ======================
+Figure                           Release 1.1            Release 1.0
+================================ ====================== ======================
+Setup at SS                      +9.6 ps                +15.4 ps
+Hold at FF                       +7.1 ps                +4.1 ps
+Shift setup at SS                +4,297.6 ps            +4,262.2 ps
 Worst path                       tready to
                                  ``u_counters.beat_q``
-IR drop, VDD and VSS             0.84%, 0.87%         0.86%, 0.88%
-Power at TT                      332.41 mW            332.04 mW
-Cells added, moved               849, 373 (1,222)     845, 354 (1,199)
-Bound on added plus moved        4,150                4,868
-Removed, resized                 55, 322              50, 318
-Nets rerouted                    2,082                2,026
-Frozen: ports, logic, tree,      0 changes            0 changes
+IR drop, VDD and VSS             0.84%, 0.87%           0.86%, 0.88%
+Power at TT                      332.41 mW              332.04 mW
+Cells added, moved               849, 373 (1,222)       845, 354 (1,199)
+Bound on added plus moved        4,150                  4,868
+Removed, resized                 55, 322                50, 318
+Nets rerouted                    2,082                  2,026
+Frozen: ports, logic, tree,      0 changes              0 changes
 outline
-SLVT share of the top            5.9%                 5.2%
-Flat timing, setup SS / hold FF  +12.5 / +7.9 ps      +5.6 / +4.6 ps
-================================ ==================== ====================
+SLVT share of the top            5.9%                   5.2%
+Flat timing, setup SS / hold FF  +12.5 / +7.9 ps        +5.6 / +4.6 ps
+================================ ====================== ======================
 
 Setup at SS is 5.8 ps below release 1.0's, 0.8 ps more than the 5 ps that release 1.1
-aimed to keep; the revision's routed repair aims at 10 ps of setup, and sign-off read
-0.4 ps under it on tready's path into the beat counter. It was not run again.
+aimed to keep; the revision's routed repair aimed at 10 ps of setup, and sign-off read
+0.4 ps under it on tready's path into the beat counter.
+
+The routed repair now aims at 16 ps (commit d840449, ``release-1.1-aims.rst``, R1).
+Whole sign-off with ``--record`` of that revision on the same base: SIGNOFF PASS, 30
+checks.
+
+================================ ====================== ======================
+Figure                           Aim 16 ps              Aim 10 ps (above)
+================================ ====================== ======================
+Setup at SS                      +18.4 ps               +9.6 ps
+Hold at FF                       +7.1 ps                +7.1 ps
+Shift setup at SS                +4,297.6 ps            +4,297.6 ps
+Worst path                       tready to              tready to
+                                 ``u_counters.beat_q``  ``u_counters.beat_q``
+Setup at TT                      +92.3 ps               +90.0 ps
+IR drop, VDD and VSS             0.84%, 0.87%           0.84%, 0.87%
+Power at TT                      332.41 mW              332.41 mW
+Cells added, moved               856, 373 (1,229)       849, 373 (1,222)
+Removed, resized                 55, 325                55, 322
+Nets rerouted                    2,086                  2,082
+Frozen: ports, logic, tree,      0 changes              0 changes
+outline
+SLVT share of the top            6.0%                   5.9%
+Flat timing, setup SS / hold FF  +17.2 / +7.9 ps        +12.5 / +7.9 ps
+================================ ====================== ======================
+
+``make equiv-eco`` (EQUIVALENT), ``check-floorplan-eco``, ``flat-timing-eco`` (FLAT PASS)
+and ``targets-eco`` (all targets passed) passed on it.

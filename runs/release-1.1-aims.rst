@@ -15,17 +15,20 @@ signed-off layouts stayed in the working build. Slack figures are from ``signoff
 R1: the revision's routed repair aims at 16 ps (adopted)
 --------------------------------------------------------
 
-Diagnosis. The revision's worst path runs from ``m_axis_res_tready`` into
-``u_counters.records_q[0]``. Its routed repair aimed at 10 ps of setup slack, and the
-flow's final extraction read +11.2 ps where sign-off read +9.6 ps. The aim asks for
-+10.4 ps or more.
+Diagnosis. The revision's worst path at sign-off runs from ``m_axis_res_tready`` into
+``u_counters.beat_q`` (+9.6 ps). Its routed repair aimed at 10 ps of setup slack, and
+the flow's final extraction read +11.2 ps at worst (tready into
+``u_counters.records_q[0]``), so sign-off reads tready's paths a little slower than the
+flow does. The aim asks for +10.4 ps or more.
 
 Fix. ``eco_setup_margin`` in ``eco/setup.tcl`` from 10 to 16 ps, the same allowance over
 the aim as before. Only the revision changes; the base's layouts are untouched.
 
 Figures. The flow's final step read +20.8 ps setup at SS and +7.9 ps hold at FF (before:
 +11.2 and +7.9), with 46,384 cells (46,377). Sign-off's slack check on it: setup +18.4 ps
-at SS, hold +7.1 ps at FF.
+at SS (tready into ``u_counters.beat_q``), hold +7.1 ps at FF. The whole run with
+``--record`` and the own checks on it are in ``release-1.1.rst`` and
+``eco-revision.rst``.
 
 S1: the slice's outputs repaired tighter (not adopted)
 ------------------------------------------------------

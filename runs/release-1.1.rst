@@ -90,6 +90,23 @@ The lock (2 of 2), frozen (4 of 4: ports, logic, clock tree and outline), levels
 (3 of 3, 1,222 cells changed against 4,150) and the record (19 of 19) passed with every
 other check: setup +9.6 ps at SS, hold +7.1 ps at FF, as in the record run.
 
+Revision with the routed repair aiming at 16 ps
+-----------------------------------------------
+
+Release 1.1's aim kept the revision's setup within 5 ps of release 1.0's +15.4 ps, and
+the runs above read +9.6 ps. Commit d840449 makes the routed repair aim at 16 ps
+(``release-1.1-aims.rst``, R1); the base is unchanged. Whole run with ``--record`` on
+that revision, at ``-j 11``::
+
+    SIGNOFF PASS hje_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +18.4 ps at SS (tready into ``u_counters.beat_q``), hold +7.1 ps at FF, IR drop
+0.84% on VDD and 0.87% on VSS, power 332.41 mW, frozen: 0 changes, 856 cells added and
+373 moved (1,229, at most 4,150), 55 removed, 325 resized, 2,086 nets rerouted. Its own
+checks passed: eqcheck EQUIVALENT, check-floorplan-eco, flat timing +17.2 ps setup at
+SS and +7.9 ps hold at FF (FLAT PASS), and targets-eco (SLVT 6.0% of the top, M7
+reservation 33.36%).
+
 Hand-off
 --------
 

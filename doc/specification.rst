@@ -923,7 +923,7 @@ are taken out, since the base's tready pin lay beside those registers and the
 revision's route down the column comes on top. The two clock gates whose enables it reaches get their own
 copies of the logic gates in between (buffers and delay cells are passed), beside
 them. It then repairs on extracted parasitics, aiming at 16 ps of setup
-slack (sign-off read tready's paths up to 1.6 ps slower than the flow), with the result outputs taken 40 ps tighter than their budget for the
+slack (sign-off read tready's worst path 1.6 ps slower than the flow did in release 1.1), with the result outputs taken 40 ps tighter than their budget for the
 reference that flat timing uses, and fills. The third writes the final database and views.
 
 ``m_axis_res_tready`` sets the revision's hardest path. It feeds the enables

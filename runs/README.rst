@@ -485,3 +485,22 @@ clocks. Area is the die's. Each run has its record beside this table.
      - --
      - 23 router violations (S1b)
      - 106,649
+   * - make signoff from a clean checkout of d10713c, release 1.1 with the revision at the
+       16 ps aim (``make-signoff.rst``)
+     - all three
+     - GDS; SIGNOFF PASS at all three levels, every own check passes
+     - +104.5 (slice), +26.5 (base), +18.4 (revision)
+     - 0
+     - +10.8 (slice), +10.0 (base), +7.1 (revision)
+     - 6 (base)
+     - 0
+     - 18,472 (slice), 106,649
+   * - Release 1.1 revision at the 16 ps aim, signoff run --release (``release-1.1.rst``)
+     - hje_eco
+     - GDS; SIGNOFF PASS with --release (31 checks)
+     - +18.4
+     - 0
+     - +7.1
+     - 0 edges after repair
+     - 0
+     - 106,649

@@ -247,3 +247,34 @@ The figures in its three ``report.json`` files equal the record runs' of
 IR drop 0.43% / 0.74% / 0.87%, power 49.30 / 331.69 / 332.41 mW, DRC 0 at each level.
 Flat timing: base +35.8 ps setup at SS and +10.3 ps hold at FF, revision +12.5 and
 +7.9 ps. The record checks of all three levels passed against ``signoff.csv``.
+
+Ninth run, commit d10713c: release 1.1 with the revision at the 16 ps aim
+-------------------------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=10`` in a fresh clone of commit d10713c (the design of
+d840449, with ``signoff.csv`` holding the revision's figures at the 16 ps aim) with an
+empty ``build/`` took 63 minutes. It rebuilt all three layouts byte for byte against the
+working checkout (final DEFs, first 16 hex digits of SHA-256: slice acead09ad9816676 and
+top df494a1558709702, as in the eighth run; revision 698b66c438e8d5ec) and every verdict
+passed::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: PASS (SIGNOFF PASS hje_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: PASS
+    targets-eco: PASS
+
+The revision's figures equal its record run's (``release-1.1.rst``): setup +18.4 ps at
+SS, hold +7.1 ps at FF, 1,229 cells changed, IR drop 0.87%, 332.41 mW; flat timing
++17.2 ps setup at SS and +7.9 ps hold at FF. The record checks of all three levels
+passed (the revision's 19 of 19).

@@ -107,10 +107,20 @@ checks passed: eqcheck EQUIVALENT, check-floorplan-eco, flat timing +17.2 ps set
 SS and +7.9 ps hold at FF (FLAT PASS), and targets-eco (SLVT 6.0% of the top, M7
 reservation 33.36%).
 
+Its release run, in the working checkout at commit 06dc107 with the slice's release run
+in ``build/signoff/hje_slice`` and the lock compared, at ``-j 12`` (21 minutes)::
+
+    SIGNOFF PASS hje_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock (2 of 2), frozen (4 of 4), levels, goals (3 of 3, 1,229 cells changed against
+4,150) and the record (19 of 19) passed with every other check: setup +18.4 ps at SS,
+hold +7.1 ps at FF. This revision, with the base of 856a912, is release 1.1.
+
 Hand-off
 --------
 
-``make handoff`` in the working checkout at commit 5f0a845 built both revisions' views
+``make handoff`` in the working checkout at commit 5f0a845, and again at 06dc107 on the
+revision of d840449, built both revisions' views
 (GDS, LEF, Liberty at SS, FF and TT each from a session of its own, netlist, SPEF, SDCs
 of both modes, pin table) and the slice's, in ``build/handoff/``. The revision's pin
 table lists the 434 result pins that moved with their old and new places; on the north

@@ -504,3 +504,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 0 edges after repair
      - 0
      - 106,649
+   * - Release 1.1 S1c: S1b with a moved lane's blockages given back (``release-1.1-aims.rst``)
+     - hje_eco
+     - final step; flow figures
+     - +5.2
+     - 0
+     - +5.3
+     - --
+     - 0 router violations
+     - 106,649

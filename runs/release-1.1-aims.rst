@@ -76,11 +76,25 @@ After the routed repair the flow read +5.1 ps setup at SS and +5.2 ps hold at FF
 detailed routing left 23 violations in the column (7 shorts on M7 and 5 on M6, 7 V6 cut
 spacing, 4 M7 spacing) at x = 333.6 to 334.7 um, where tready's lane blockages take the
 tracks that the data outputs' channel wires wanted, and the final step's extraction
-stopped on 7 nets touching another net's metal. No further run was made: each earlier
-base needed several revision runs to close its column (``eco-revision.rst``), and a new
-base also needs the whole sign-off of all three levels again.
+stopped on 7 nets touching another net's metal.
+
+S1c. The lane log shows why: between the rounds that route foreign wires out of the
+lanes, the router moved riser 1's own wire from x = 333.648 to 334.288 um, and the first
+lane's blockages stayed, over the wire's new place. The script was changed so that a
+lane whose own wire has moved gives its blockages back before the new lane is made
+(``lane at x 334.288 um given back`` in the log; the release's revision never moved a
+lane wire, so there it changes nothing). Detailed routing then ended with 0 violations
+and the final extraction passed, but the flow read +5.2 ps setup at SS on the output
+clock gate's enable (tready through the three copied gates; the records counters +21.5
+ps) and +5.3 ps hold at FF, with SLVT at 8.6% of the top. That is under release 1.0's
++15.4 ps by more than 5 ps, so S1 would trade the slice's miss for the revision's, and
+it was not signed off.
 
 Outcome. Release 1.1 keeps the layouts of 856a912 for the slice and the top, with R1 for
-the revision. The slice's shift setup stays a listed miss at +6,173.9 ps, with S1 as the
-fix that meets it at the slice, open until the revision is closed on the base that it
-gives.
+the revision. The slice's shift setup stays a listed miss at +6,173.9 ps. What limits it
+is not the slice: S1 meets it there, but a slice with new timing views gives a new top
+netlist, on which the revision's path from tready to the merge's output clock gate (whose
+clock arrives about 160 ps before the reference) came to +5.2 ps at best. Further work
+needs that path shortened on the new base, and then the whole sign-off of all three
+levels again; none was done. The patch (``runs/patches/release-1.1-S1.patch``) holds
+S1 to S1c.

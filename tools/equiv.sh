@@ -7,6 +7,7 @@ clocks=()
 libs=()
 ignored=()
 boxes=()
+defines=()
 scan=0
 wall=1800
 while [ $# -gt 0 ]; do
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
     --lib) libs+=("$2"); shift 2 ;;
     --ignore) ignored+=("$2"); shift 2 ;;
     --blackbox) boxes+=("$2"); shift 2 ;;
+    --define) defines+=(-D "$2"); shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     --scan) scan=1; shift ;;
     --) shift; break ;;
@@ -51,7 +53,7 @@ done
 for box in "${boxes[@]}"; do
   lib_options+=(--blackbox "$box")
 done
-gatesyn ref --top "$top" "${lib_options[@]}" "${remove[@]}" \
+gatesyn ref --top "$top" "${lib_options[@]}" "${remove[@]}" "${defines[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}" \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log" >&2; exit 2; }
 

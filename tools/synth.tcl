@@ -27,6 +27,11 @@ set options [list -top $top]
 foreach box [dict get $argv blackboxes] {
   lappend options -blackbox $box
 }
+if {[dict exists $argv defines]} {
+  foreach define [dict get $argv defines] {
+    lappend options -define $define
+  }
+}
 read_rtl {*}$options {*}[dict get $argv files]
 read_sdc -read_dir /opt/signoff [dict get $argv sdc]
 

@@ -8,13 +8,13 @@
 SYNTH := gatesyn
 SYNTH_THREADS ?= 3
 
-# $(call synthesize,TOP,OUT,SDC,SOURCES,LIBERTY,LEF,BLACKBOXES) writes OUT/netlist.v, OUT/stages
-# and the reports
+# $(call synthesize,TOP,OUT,SDC,SOURCES,LIBERTY,LEF,BLACKBOXES,DEFINES) writes OUT/netlist.v,
+# OUT/stages and the reports; DEFINES are NAME=VALUE words for the sources
 define synthesize
 @mkdir -p $(2)
 @echo "synthesis of $(1) into $(2)"
 @$(SYNTH) tools/synth.tcl top $(1) out $(2) sdc $(3) threads $(SYNTH_THREADS) \
-  files '$(4)' libs '$(5)' lefs '$(6)' blackboxes '$(7)' > $(2)/synth.log 2>&1 \
+  files '$(4)' libs '$(5)' lefs '$(6)' blackboxes '$(7)' defines '$(8)' > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }
 @grep -E '^Note: \[FLOW-04[0-2]\]' $(2)/synth.log || true
 endef
@@ -35,10 +35,11 @@ SIM_RUN = $(SIM) sim
 EQUIV := eqcheck
 EQUIV_WALL_S ?= 1800
 
-# $(call prove_equal,TOP,NETLIST,STAGES,WORK,SOURCES,LIBERTY,CLOCKS,OPTIONS) exits 0 only on a proof;
-# OPTIONS may hold --scan (scan stitched, scan_en held at 0) and --ignore CELL for physical cells
+# $(call prove_equal,TOP,NETLIST,STAGES,WORK,SOURCES,LIBERTY,CLOCKS,OPTIONS,DEFINES) exits 0 only
+# on a proof; OPTIONS may hold --scan (scan stitched, scan_en held at 0) and --ignore CELL for
+# physical cells, and DEFINES are NAME=VALUE words for the sources
 prove_equal = tools/equiv.sh --top $(1) --netlist $(2) --stages $(3) --work $(4) \
-  $(addprefix --clock ,$(7)) $(addprefix --lib ,$(6)) --wall $(EQUIV_WALL_S) $(8) -- $(5)
+  $(addprefix --clock ,$(7)) $(addprefix --lib ,$(6)) --wall $(EQUIV_WALL_S) $(8) $(addprefix --define ,$(9)) -- $(5)
 
 # Own simulations beside sign-off (reset check, scan shift). They run the simulator with
 # its compile and run threads capped, because the simulator otherwise takes every core.

@@ -3,6 +3,28 @@
 include tools/tools.mk
 
 BUILD := build
+
+# Configuration: the released engine at three ways by default, or with DERIVATIVE=4way the
+# four-way derivative, built from the same RTL and constraints with the define of its design
+# descriptions, in build folders and sign-off configurations of its own. FILES_SUFFIX keeps
+# the derivative's own checks apart from the base's.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),)
+SLICE_CFG := hje_slice
+TOP_CFG := hje
+CFG_SUFFIX :=
+else ifeq ($(DERIVATIVE),4way)
+SLICE_CFG := hje_4way_slice
+TOP_CFG := hje_4way
+CFG_SUFFIX := _4way
+else
+$(error DERIVATIVE is empty or 4way, not $(DERIVATIVE))
+endif
+# Table macros in each slice: two tables of WAYS ways
+TABLES := $(if $(filter 4way,$(DERIVATIVE)),8,6)
+# Level folder of each module under $(BUILD)
+CFG_hje_slice := $(SLICE_CFG)
+CFG_hje := $(TOP_CFG)
 SLVT_MAX_PCT := 35
 SIGNOFF_JOBS ?= 3
 SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
@@ -36,8 +58,12 @@ include eco/eco.mk
 
 # RTL of each level, as its design description lists it
 design_files = $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
-SLICE_RTL := $(if $(wildcard designs/hje_slice.json),$(call design_files,designs/hje_slice.json),rtl/hje_pkg.sv $(filter-out rtl/hje_pkg.sv,$(wildcard rtl/*.sv)))
-TOP_RTL := $(if $(wildcard designs/hje.json),$(call design_files,designs/hje.json),rtl/hje_pkg.sv $(filter-out rtl/hje_pkg.sv,$(wildcard rtl/*.sv)))
+SLICE_RTL := $(if $(wildcard designs/$(SLICE_CFG).json),$(call design_files,designs/$(SLICE_CFG).json),rtl/hje_pkg.sv $(filter-out rtl/hje_pkg.sv,$(wildcard rtl/*.sv)))
+TOP_RTL := $(if $(wildcard designs/$(TOP_CFG).json),$(call design_files,designs/$(TOP_CFG).json),rtl/hje_pkg.sv $(filter-out rtl/hje_pkg.sv,$(wildcard rtl/*.sv)))
+# Defines of a design description, as NAME=VALUE words (none in the base)
+design_defines = $(shell python3 -c 'import json; print(" ".join("%s=%s" % item for item in json.load(open("$(1)")).get("defines", {}).items()))')
+SLICE_DEFINES := $(call design_defines,designs/$(SLICE_CFG).json)
+TOP_DEFINES := $(call design_defines,designs/$(TOP_CFG).json)
 
 # A stage's stamp holds the checksums of its inputs and changes only when they do, so
 # that the stage reruns on new content but not on a touched file.
@@ -50,15 +76,15 @@ endef
 FORCE:
 
 # Slice synthesis
-SLICE_SYNTH := $(BUILD)/hje_slice/synth
+SLICE_SYNTH := $(BUILD)/$(SLICE_CFG)/synth
 SLICE_LIBS := $(SLOW_LIBS) $(RAM_LIB)
 SLICE_SYNTH_INPUTS := $(SLICE_RTL) constraints/hje_slice_func.sdc tools/synth.tcl
 
 $(SLICE_SYNTH)/inputs.sha256: FORCE
-	$(call stamp_inputs,$(SLICE_SYNTH_INPUTS),$(SLICE_LIBS))
+	$(call stamp_inputs,$(SLICE_SYNTH_INPUTS),$(SLICE_LIBS)$(if $(SLICE_DEFINES), $(SLICE_DEFINES)))
 
 $(SLICE_SYNTH)/netlist.v: $(SLICE_SYNTH)/inputs.sha256
-	$(call synthesize,hje_slice,$(@D),constraints/hje_slice_func.sdc,$(SLICE_RTL),$(SLICE_LIBS),$(CELL_LEFS) $(RAM_LEF),)
+	$(call synthesize,hje_slice,$(@D),constraints/hje_slice_func.sdc,$(SLICE_RTL),$(SLICE_LIBS),$(CELL_LEFS) $(RAM_LEF),,$(SLICE_DEFINES))
 
 $(SLICE_SYNTH)/cell_mix.txt: $(SLICE_SYNTH)/netlist.v scripts/cell_mix.py
 	python3 scripts/cell_mix.py $< --json $(@D)/cell_mix.json > $@
@@ -68,17 +94,17 @@ $(SLICE_SYNTH)/cell_mix.txt: $(SLICE_SYNTH)/netlist.v scripts/cell_mix.py
 synth-slice: $(SLICE_SYNTH)/cell_mix.txt
 
 # Top synthesis, with each slice a black box timed by the slice's abstract once it exists
-TOP_SYNTH := $(BUILD)/hje/synth
-SLICE_ABSTRACT_LIB ?= $(BUILD)/hje_slice/abstract/hje_slice_slow.lib
-SLICE_ABSTRACT_LEF ?= $(BUILD)/hje_slice/abstract/hje_slice.lef
+TOP_SYNTH := $(BUILD)/$(TOP_CFG)/synth
+SLICE_ABSTRACT_LIB ?= $(BUILD)/$(SLICE_CFG)/abstract/hje_slice_slow.lib
+SLICE_ABSTRACT_LEF ?= $(BUILD)/$(SLICE_CFG)/abstract/hje_slice.lef
 TOP_LIBS = $(SLOW_LIBS) $(REGFILE_LIB) $(wildcard $(SLICE_ABSTRACT_LIB))
 TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/hje_func.sdc tools/synth.tcl $(wildcard $(SLICE_ABSTRACT_LIB))
 
 $(TOP_SYNTH)/inputs.sha256: FORCE
-	$(call stamp_inputs,$(TOP_SYNTH_INPUTS),$(TOP_LIBS))
+	$(call stamp_inputs,$(TOP_SYNTH_INPUTS),$(TOP_LIBS)$(if $(TOP_DEFINES), $(TOP_DEFINES)))
 
 $(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs.sha256
-	$(call synthesize,hje,$(@D),constraints/hje_func.sdc,$(TOP_RTL),$(TOP_LIBS),$(CELL_LEFS) $(REGFILE_LEF) $(wildcard $(SLICE_ABSTRACT_LEF)),hje_slice)
+	$(call synthesize,hje,$(@D),constraints/hje_func.sdc,$(TOP_RTL),$(TOP_LIBS),$(CELL_LEFS) $(REGFILE_LEF) $(wildcard $(SLICE_ABSTRACT_LEF)),hje_slice,$(TOP_DEFINES))
 
 $(TOP_SYNTH)/cell_mix.txt: $(TOP_SYNTH)/netlist.v scripts/cell_mix.py
 	python3 scripts/cell_mix.py $< --json $(@D)/cell_mix.json > $@
@@ -88,11 +114,11 @@ $(TOP_SYNTH)/cell_mix.txt: $(TOP_SYNTH)/netlist.v scripts/cell_mix.py
 synth-top: $(TOP_SYNTH)/cell_mix.txt
 
 # Slice equivalence, synthesized netlist against the RTL
-SLICE_EQUIV := $(BUILD)/hje_slice/equiv
+SLICE_EQUIV := $(BUILD)/$(SLICE_CFG)/equiv
 
 $(SLICE_EQUIV)/synth.pass: $(SLICE_SYNTH)/netlist.v $(SLICE_SYNTH)/inputs.sha256 tools/equiv.sh
 	rm -f $@
-	$(call prove_equal,hje_slice,$<,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV)/synth,$(SLICE_RTL),$(SLICE_LIBS),clk,)
+	$(call prove_equal,hje_slice,$<,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV)/synth,$(SLICE_RTL),$(SLICE_LIBS),clk,,$(SLICE_DEFINES))
 	touch $@
 
 equiv-slice: $(SLICE_EQUIV)/synth.pass
@@ -104,10 +130,10 @@ test-model:
 	python3 -m pytest -q tests
 
 bench-top:
-	$(SIGNOFF) signoff/hje.toml --only lock,design,bench --out $(BUILD)/signoff_test/hje
+	$(SIGNOFF) signoff/$(TOP_CFG).toml --only lock,design,bench --out $(BUILD)/signoff_test/$(TOP_CFG)
 
 bench-slice:
-	$(SIGNOFF) signoff/hje_slice.toml --only lock,design,bench --out $(BUILD)/signoff_test/hje_slice
+	$(SIGNOFF) signoff/$(SLICE_CFG).toml --only lock,design,bench --out $(BUILD)/signoff_test/$(SLICE_CFG)
 
 mutants: mutants-top mutants-slice
 
@@ -128,38 +154,38 @@ mutants-slice:
 	$(SIGNOFF) signoff/hje_slice.toml --only mutants --out $(BUILD)/signoff_mutants/hje_slice
 
 # Slice after global placement: constraints, macros and supplies, equivalence with the RTL
-SLICE_PLACED ?= $(BUILD)/hje_slice/place/hje_slice
+SLICE_PLACED ?= $(BUILD)/$(SLICE_CFG)/place/hje_slice
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
 
 check-placed-slice: $(SLICE_PLACED).odb
 	CHECK_DB=$< CHECK_LIBS='$(SLICE_LIBS)' CHECK_SDC=constraints/hje_slice_func.sdc \
-	  $(PNR_RUN) -log $(BUILD)/hje_slice/check_placed.log scripts/check_placed.tcl
+	  $(PNR_RUN) -log $(BUILD)/$(SLICE_CFG)/check_placed.log scripts/check_placed.tcl
 
 equiv-slice-placed: $(SLICE_PLACED).v $(SLICE_SYNTH)/netlist.v
-	$(call prove_equal,hje_slice,$<,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV)/placed,$(SLICE_RTL),$(SLICE_LIBS),clk,--scan $(addprefix --ignore ,$(PHYSICAL_CELLS)))
+	$(call prove_equal,hje_slice,$<,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV)/placed,$(SLICE_RTL),$(SLICE_LIBS),clk,--scan $(addprefix --ignore ,$(PHYSICAL_CELLS)),$(SLICE_DEFINES))
 
 # Top equivalence, final netlist against the RTL, with each slice a box compared at its pins.
 # The netlist is read where the layout left it. To see it fail, change one gate in a copy of
 # the netlist (an XOR2 to an XNOR2, say) and run make equiv-top TOP_EQUIV_NETLIST=<copy>
 # TOP_EQUIV=build/hje/equiv_fault, so that the real proof stays.
-TOP_EQUIV ?= $(BUILD)/hje/equiv
+TOP_EQUIV ?= $(BUILD)/$(TOP_CFG)/equiv
 TOP_EQUIV_LIBS := $(SLOW_LIBS) $(REGFILE_LIB)
 FINAL_PHYSICAL_CELLS := $(PHYSICAL_CELLS) FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL
 TOP_EQUIV_NETLIST ?= $(TOP_FINAL).v
 
 equiv-top:
-	$(call prove_equal,hje,$(TOP_EQUIV_NETLIST),$(TOP_SYNTH)/stages,$(TOP_EQUIV)/final,$(TOP_RTL),$(TOP_EQUIV_LIBS),clk pclk,--scan --blackbox hje_slice $(addprefix --ignore ,$(FINAL_PHYSICAL_CELLS)))
+	$(call prove_equal,hje,$(TOP_EQUIV_NETLIST),$(TOP_SYNTH)/stages,$(TOP_EQUIV)/final,$(TOP_RTL),$(TOP_EQUIV_LIBS),clk pclk,--scan --blackbox hje_slice $(addprefix --ignore ,$(FINAL_PHYSICAL_CELLS)),$(TOP_DEFINES))
 
 # Constraints and taps before routing
 early-slice: $(SLICE_PLACED).def
-	$(SIGNOFF) signoff/hje_slice.toml --early $< --out $(BUILD)/signoff_early_hje_slice
+	$(SIGNOFF) signoff/$(SLICE_CFG).toml --early $< --out $(BUILD)/signoff_early_$(SLICE_CFG)
 
 early-top: $(TOP_SYNTH)/netlist.v
-	$(SIGNOFF) signoff/hje.toml --early $< --out $(BUILD)/signoff_early_hje
+	$(SIGNOFF) signoff/$(TOP_CFG).toml --early $< --out $(BUILD)/signoff_early_$(TOP_CFG)
 
 check-floorplan-slice: $(SLICE_PLACED).def
-	python3 scripts/check_floorplan.py --level hje_slice --def $< --lef $(CELL_LEFS) $(RAM_LEF)
+	python3 scripts/check_floorplan.py --level hje_slice --config $(SLICE_CFG) --tables $(TABLES) --def $< --lef $(CELL_LEFS) $(RAM_LEF)
 
 ci: test mutants coverage synth-slice synth-top check-placed-slice equiv-slice-placed early-slice early-top check-floorplan-slice
 
@@ -167,8 +193,8 @@ ci: test mutants coverage synth-slice synth-top check-placed-slice equiv-slice-p
 # those views, then both sign-off runs and the project's own checks. The stages run one
 # make call after another, so that the top's synthesis sees the slice's views. Every check
 # runs even after one fails; each prints its verdict, and the target fails if any did.
-SLICE_FINAL := $(BUILD)/hje_slice/final/hje_slice
-TOP_FINAL := $(BUILD)/hje/final/hje
+SLICE_FINAL := $(BUILD)/$(SLICE_CFG)/final/hje_slice
+TOP_FINAL := $(BUILD)/$(TOP_CFG)/final/hje
 VERDICTS := $(BUILD)/verdicts
 
 # $(call judge,NAME,COMMAND) runs COMMAND into VERDICTS/NAME.log and records its verdict.
@@ -255,12 +281,12 @@ handoff: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice $(SLICE_FIN
 # 1'b0 in a copy of a netlist and pass the copy as SCAN_SLICE_NETLIST or SCAN_TOP_NETLIST.
 .PHONY: reset-check scan-shift-slice scan-shift-top
 
-VER := $(BUILD)/ver
+VER := $(BUILD)/ver$(CFG_SUFFIX)
 RESET_CHECK_RTL ?= rtl
 RESET_CHECK_SEEDS ?= 1 2 3
 
 reset-check:
-	python3 scripts/reset_check.py --design designs/hje.json --rtl $(RESET_CHECK_RTL) --out $(VER)/reset_check
+	python3 scripts/reset_check.py --design designs/$(TOP_CFG).json --rtl $(RESET_CHECK_RTL) --out $(VER)/reset_check
 	@for seed in $(RESET_CHECK_SEEDS); do \
 	  log=$(VER)/reset_check/seed_$$seed.log; \
 	  $(SIM_CAPPED) -f $(VER)/reset_check/files.f --top hje_reset_check_tb --seed $$seed > $$log 2>&1; \
@@ -279,10 +305,10 @@ reset-check:
 # the placement stage for its own netlist and from the clock stage for every later one.
 SCAN_STAGE ?= place
 SCAN_CHAIN_STAGE = $(if $(filter floorplan scan pdn place repair,$(SCAN_STAGE)),place,clock)
-SCAN_SLICE_NETLIST ?= $(BUILD)/hje_slice/$(SCAN_STAGE)/hje_slice.v
-SCAN_TOP_NETLIST ?= $(BUILD)/hje/$(SCAN_STAGE)/hje.v
-SCAN_SLICE_CHAINS ?= $(BUILD)/hje_slice/$(SCAN_CHAIN_STAGE)/scan_chains.txt
-SCAN_TOP_CHAINS ?= $(BUILD)/hje/$(SCAN_CHAIN_STAGE)/scan_chains.txt
+SCAN_SLICE_NETLIST ?= $(BUILD)/$(SLICE_CFG)/$(SCAN_STAGE)/hje_slice.v
+SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP_CFG)/$(SCAN_STAGE)/hje.v
+SCAN_SLICE_CHAINS ?= $(BUILD)/$(SLICE_CFG)/$(SCAN_CHAIN_STAGE)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/$(TOP_CFG)/$(SCAN_CHAIN_STAGE)/scan_chains.txt
 
 scan-shift-slice:
 	python3 scripts/scan_shift.py --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_SLICE_CHAINS) \
@@ -332,13 +358,13 @@ scan-links:
 # with FLAT=build/flat/NAME so that the real summary stays.
 .PHONY: flat-timing
 
-FLAT ?= $(BUILD)/flat
+FLAT ?= $(BUILD)/flat$(CFG_SUFFIX)
 FLAT_THREADS ?= 3
 FLAT_TOP_NETLIST ?= $(TOP_FINAL).v
 FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
 FLAT_SLICE_NETLIST ?= $(SLICE_FINAL).v
 FLAT_SLICE_SPEF ?= $(SLICE_FINAL).spef
-FLAT_LIMITS ?= signoff/hje.limits.toml
+FLAT_LIMITS ?= signoff/$(TOP_CFG).limits.toml
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= ss ff
 FLAT_SDC_func ?= constraints/hje_func.sdc
@@ -379,12 +405,12 @@ flat-timing:
 # target never starts a layout or sign-off run.
 .PHONY: targets
 
-TARGETS := $(BUILD)/targets
-TARGETS_SLICE_SIGNOFF ?= $(BUILD)/signoff/hje_slice
-TARGETS_TOP_SIGNOFF ?= $(BUILD)/signoff/hje
+TARGETS := $(BUILD)/targets$(CFG_SUFFIX)
+TARGETS_SLICE_SIGNOFF ?= $(BUILD)/signoff/$(SLICE_CFG)
+TARGETS_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP_CFG)
 TARGETS_SLICE_DEF ?= $(SLICE_FINAL).def
 TARGETS_TOP_DEF ?= $(TOP_FINAL).def
-TARGETS_FLAT ?= $(BUILD)/flat/summary.txt
+TARGETS_FLAT ?= $(FLAT)/summary.txt
 
 targets:
 	python3 scripts/targets.py --slice-signoff $(TARGETS_SLICE_SIGNOFF) --top-signoff $(TARGETS_TOP_SIGNOFF) \
@@ -402,13 +428,13 @@ targets:
 # and with that assertion taken out of the copy the bench alone still fails the run.
 .PHONY: probe-latency
 
-LATENCY ?= $(BUILD)/latency
+LATENCY ?= $(BUILD)/latency$(CFG_SUFFIX)
 LATENCY_RTL ?= rtl
 LATENCY_LOG = $(LATENCY)/probe_latency.log
 
 probe-latency: SIM_THREADS = 2
 probe-latency:
-	python3 scripts/reset_check.py --design designs/hje.json --rtl $(LATENCY_RTL) \
+	python3 scripts/reset_check.py --design designs/$(TOP_CFG).json --rtl $(LATENCY_RTL) \
 	  --bench tb/hje_latency_tb.sv --out $(LATENCY)
 	@$(SIM_CAPPED) -f $(LATENCY)/files.f --top hje_latency_tb --seed 1 > $(LATENCY_LOG) 2>&1; \
 	  status=$$?; \

@@ -8,13 +8,15 @@
 
 FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan_chains.tcl flow/lib/clock_tree.tcl
 
-# $(call run_stage,LEVEL,STAGE,NETLIST,SDC) runs flow/LEVEL/STAGE.tcl, or flow/lib/STAGE.tcl
+# $(call run_stage,MODULE,STAGE,NETLIST,SDC) runs the stage in the module's level folder
+# $(BUILD)/$(CFG_MODULE), with the configuration's flow/CONFIG/STAGE.tcl, else the
+# module's flow/MODULE/STAGE.tcl, else flow/lib/STAGE.tcl
 define run_stage
-@mkdir -p $(BUILD)/$(1)/$(2)
-FLOW_DESIGN=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=$(PNR_HOOKS) \
-  $(PNR_RUN) -log $(BUILD)/$(1)/$(2)/stage.log flow/lib/stage.tcl > /dev/null \
-  || { tail -20 $(BUILD)/$(1)/$(2)/stage.log; exit 1; }
-@cat $(BUILD)/$(1)/$(2)/summary.txt
+@mkdir -p $(BUILD)/$(CFG_$(1))/$(2)
+FLOW_DESIGN=$(1) FLOW_CONFIG=$(CFG_$(1)) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(CFG_$(1)) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=$(PNR_HOOKS) \
+  $(PNR_RUN) -log $(BUILD)/$(CFG_$(1))/$(2)/stage.log flow/lib/stage.tcl > /dev/null \
+  || { tail -20 $(BUILD)/$(CFG_$(1))/$(2)/stage.log; exit 1; }
+@cat $(BUILD)/$(CFG_$(1))/$(2)/summary.txt
 endef
 
 # $(call stream_gds,DEF,GDS,MACRO_LEFS,BLOCK_GDS) merges the routed DEF with the cells' layouts.
@@ -29,10 +31,10 @@ klayout -zz -r flow/lib/stream_gds.py -rd design_def=$(1) -rd gds=$(2) \
 endef
 
 # Slice
-SLICE_FLOW := $(BUILD)/hje_slice
+SLICE_FLOW := $(BUILD)/$(SLICE_CFG)
 SLICE_SDC := constraints/hje_slice_func.sdc
-SLICE_NETLIST := $(BUILD)/hje_slice/synth/netlist.v
-SLICE_SETUP := flow/hje_slice/setup.tcl $(FLOW_LIB)
+SLICE_NETLIST := $(SLICE_FLOW)/synth/netlist.v
+SLICE_SETUP := $(sort flow/hje_slice/setup.tcl flow/$(SLICE_CFG)/setup.tcl) $(FLOW_LIB)
 
 $(SLICE_FLOW)/floorplan/hje_slice.odb: $(SLICE_NETLIST) $(SLICE_SDC) flow/hje_slice/floorplan.tcl $(SLICE_SETUP)
 	$(call run_stage,hje_slice,floorplan,$(SLICE_NETLIST),$(SLICE_SDC))
@@ -83,7 +85,7 @@ $(SLICE_MODEL_SDC): $(SLICE_SDC)
 
 $(SLICE_VIEWS) &: $(SLICE_FLOW)/final/hje_slice.odb $(SLICE_MODEL_SDC) flow/lib/abstract.tcl $(SLICE_SETUP)
 	for corner in ss ff tt; do \
-	  FLOW_CORNER=$$corner FLOW_DESIGN=hje_slice FLOW_STAGE=abstract FLOW_BUILD=$(SLICE_FLOW) \
+	  FLOW_CORNER=$$corner FLOW_DESIGN=hje_slice FLOW_CONFIG=$(SLICE_CFG) FLOW_STAGE=abstract FLOW_BUILD=$(SLICE_FLOW) \
 	    FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_MODEL_SDC) \
 	    $(PNR_RUN) -log $(SLICE_ABSTRACT)/$$corner.log flow/lib/stage.tcl > /dev/null \
 	    || { tail -20 $(SLICE_ABSTRACT)/$$corner.log; exit 1; }; \
@@ -100,10 +102,10 @@ final-slice: $(SLICE_FLOW)/final/hje_slice.odb $(SLICE_FLOW)/final/hje_slice.gds
 abstract-slice: $(SLICE_VIEWS)
 
 # Top
-TOP_FLOW := $(BUILD)/hje
+TOP_FLOW := $(BUILD)/$(TOP_CFG)
 TOP_SDC := constraints/hje_func.sdc
-TOP_NETLIST := $(BUILD)/hje/synth/netlist.v
-TOP_SETUP := flow/hje/setup.tcl $(FLOW_LIB) $(SLICE_VIEWS)
+TOP_NETLIST := $(TOP_FLOW)/synth/netlist.v
+TOP_SETUP := $(sort flow/hje/setup.tcl flow/$(TOP_CFG)/setup.tcl) $(FLOW_LIB) $(SLICE_VIEWS)
 
 $(TOP_FLOW)/floorplan/hje.odb: $(TOP_NETLIST) $(TOP_SDC) flow/hje/floorplan.tcl $(TOP_SETUP)
 	$(call run_stage,hje,floorplan,$(TOP_NETLIST),$(TOP_SDC))
@@ -152,7 +154,7 @@ $(TOP_MODEL_SDC): $(TOP_SDC)
 
 $(TOP_VIEWS) &: $(TOP_FLOW)/final/hje.odb $(TOP_MODEL_SDC) flow/lib/abstract.tcl $(TOP_SETUP)
 	for corner in ss ff tt; do \
-	  FLOW_CORNER=$$corner FLOW_DESIGN=hje FLOW_STAGE=abstract FLOW_BUILD=$(TOP_FLOW) \
+	  FLOW_CORNER=$$corner FLOW_DESIGN=hje FLOW_CONFIG=$(TOP_CFG) FLOW_STAGE=abstract FLOW_BUILD=$(TOP_FLOW) \
 	    FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_MODEL_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
 	    $(PNR_RUN) -log $(TOP_ABSTRACT)/$$corner.log flow/lib/stage.tcl > /dev/null \
 	    || { tail -20 $(TOP_ABSTRACT)/$$corner.log; exit 1; }; \
@@ -174,9 +176,9 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 check-floorplan: $(SLICE_FLOW)/$(CHECK_STAGE)/hje_slice.odb $(TOP_FLOW)/$(CHECK_STAGE)/hje.odb
-	python3 scripts/check_floorplan.py --level hje_slice --def $(SLICE_FLOW)/$(CHECK_STAGE)/hje_slice.def \
+	python3 scripts/check_floorplan.py --level hje_slice --config $(SLICE_CFG) --tables $(TABLES) --def $(SLICE_FLOW)/$(CHECK_STAGE)/hje_slice.def \
 	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-	python3 scripts/check_floorplan.py --level hje --def $(TOP_FLOW)/$(CHECK_STAGE)/hje.def \
+	python3 scripts/check_floorplan.py --level hje --config $(TOP_CFG) --def $(TOP_FLOW)/$(CHECK_STAGE)/hje.def \
 	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef
 
 # Layout pictures for runs/
@@ -184,9 +186,9 @@ PICTURE_WIDTH ?= 800
 
 pictures:
 	@mkdir -p $(BUILD)/pictures
-	python3 scripts/layout_picture.py --def $(SLICE_FLOW)/$(CHECK_STAGE)/hje_slice.def --png runs/hje_slice_$(CHECK_STAGE).png \
-	  --width $(PICTURE_WIDTH) --log $(BUILD)/pictures/hje_slice.log \
+	python3 scripts/layout_picture.py --def $(SLICE_FLOW)/$(CHECK_STAGE)/hje_slice.def --png runs/$(SLICE_CFG)_$(CHECK_STAGE).png \
+	  --width $(PICTURE_WIDTH) --log $(BUILD)/pictures/$(SLICE_CFG).log \
 	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-	python3 scripts/layout_picture.py --def $(TOP_FLOW)/$(CHECK_STAGE)/hje.def --png runs/hje_$(CHECK_STAGE).png \
-	  --width $(PICTURE_WIDTH) --log $(BUILD)/pictures/hje.log \
+	python3 scripts/layout_picture.py --def $(TOP_FLOW)/$(CHECK_STAGE)/hje.def --png runs/$(TOP_CFG)_$(CHECK_STAGE).png \
+	  --width $(PICTURE_WIDTH) --log $(BUILD)/pictures/$(TOP_CFG).log \
 	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef

@@ -1,7 +1,13 @@
+// Ways per table: 3 in the released engine, 4 in the four-way derivative. The design
+// descriptions and the bench choose it with the define HJE_WAYS; no instance overrides it.
+`ifndef HJE_WAYS
+`define HJE_WAYS 3
+`endif
+
 package hje_pkg;
 
   // Table size
-  localparam int WAYS = 3;
+  localparam int WAYS = `HJE_WAYS;
   localparam int BUCKET_BITS = 8;
   localparam int BUCKETS = 1 << BUCKET_BITS;
   localparam int WAY_BITS = (WAYS > 4) ? 3 : 2;

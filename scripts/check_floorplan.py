@@ -173,6 +173,7 @@ class Checker:
         self.design = design
         self.lef = lef
         self.settings = settings
+        self.tables = None
         self.failures = 0
         # instance and pin of every net connection, by net
         self.pin_net = {}
@@ -412,6 +413,8 @@ class Checker:
         self.report("macro_pairs", not problems and len(macros) % 2 == 0,
                     "%d macros in %d mirrored pairs%s" % (len(macros), len(macros) // 2,
                                                           ("; " + problems[0]) if problems else ""))
+        if self.tables is not None:
+            self.report("tables", len(macros) == self.tables, "%d table macros (must be %d)" % (len(macros), self.tables))
 
         self.check_chains({k: "clk" for k in range(SLICE_CHAINS)})
 
@@ -537,6 +540,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", help="default: flow/LEVEL/setup.tcl")
+    parser.add_argument("--config", help="a derivative's configuration, whose flow/CONFIG/setup.tcl sets "
+                        "what it changes over the level's settings (default: the level's own)")
+    parser.add_argument("--tables", type=int, help="the slice's table macros, where checked")
     parser.add_argument("--revision", choices=("base", "eco"), default="base",
                         help="eco: the top's ECO revision, with the result port on the north edge")
     args = parser.parse_args()
@@ -545,6 +551,8 @@ def main():
         lef = Lef(args.lef)
         design = Def(args.def_file)
         settings = read_settings(args.settings or "flow/%s/setup.tcl" % args.level)
+        if args.config and args.config != args.level:
+            settings.update(read_settings("flow/%s/setup.tcl" % args.config))
     except (OSError, AttributeError, ValueError) as error:
         print("FAIL read                   %s" % error)
         return 1
@@ -554,6 +562,7 @@ def main():
         return 1
 
     checker = Checker(args.level, design, lef, settings, args.revision)
+    checker.tables = args.tables
     checker.check_placed()
     checker.check_keepouts()
     checker.check_layers()

@@ -67,8 +67,10 @@ def main():
     kit_files = sorted({models[cell][0] for cell, _ in cells})
 
     # The bench comes first, so that its timescale covers the RTL
+    # The design's defines (a derivative's HJE_WAYS) come ahead of every file
+    defines = [f"+define+{name}={value}" for name, value in design.get("defines", {}).items()]
     files = [Path(args.bench), *sources, wrappers, *kit_files]
-    (out / "files.f").write_text("".join(f"{path}\n" for path in files))
+    (out / "files.f").write_text("".join(f"{line}\n" for line in [*defines, *files]))
     print(f"{out / 'files.f'}: {len(files)} files, kit cells {' '.join(f'{c}_ASAP7_75t_{v}' for c, v in cells)}")
 
 

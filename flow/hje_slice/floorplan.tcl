@@ -25,7 +25,7 @@ set core_area [expr {$cell_area / $target_utilization + [llength $tables] * $mac
 set top_settings [interp create]
 $top_settings eval [list set platform_dir $platform_dir]
 $top_settings eval [list set build_root $build_root]
-$top_settings eval {source flow/hje/setup.tcl}
+$top_settings eval [list source $top_setup]
 foreach name {row_channel column_channel eco_strip_height} {
   set top_$name [$top_settings eval [list set $name]]
 }

@@ -19,6 +19,8 @@ set macro_halo 1.08
 set engine_aspect 1.15
 set engine_aspect_tolerance 0.05
 set engine_band_area 23900
+# The top's settings that the outline reads (channels, margins, the north strip)
+set top_setup flow/hje/setup.tcl
 
 # The core is sized for the netlist after the scan swap plus what taps, port buffers,
 # repair, the clock tree and hold padding add later. With the chains stitched by clock

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Generate the testbench vectors in tests/cases/<run>/ from the reference model."""
+"""Generate the testbench vectors from the reference model: tests/cases/<run>/ at the released
+engine's three ways and tests/cases/ways4/<run>/ for the four-way derivative."""
 
 import argparse
 import random
@@ -17,6 +18,7 @@ from hjemodel import (  # noqa: E402
     S,
     SEED_RESET,
     SLICES,
+    WAYS,
     WINDOW_RESET,
     Beat,
     SliceTables,
@@ -33,13 +35,16 @@ SUSTAINED_TUPLES = 2400
 
 
 class Run:
+    # Ways per table of the engine whose results are written; build_all sets it.
+    ways = WAYS
+
     def __init__(self, name, r_beats, s_beats, window=WINDOW_RESET, seed=SEED_RESET):
         self.name = name
         self.r_beats = r_beats
         self.s_beats = s_beats
         self.window = window
         self.seed = seed
-        self.result = run(r_beats, s_beats, window=window, seed=seed)
+        self.result = run(r_beats, s_beats, window=window, seed=seed, ways=self.ways)
         self.notes = []
 
     def files(self):
@@ -149,7 +154,7 @@ def build_random02(rng):
     slice_index = 2
     window = WINDOW_RESET
     keys = fresh_keys(rng, SEED_RESET, slice_index)
-    tables = SliceTables()
+    tables = SliceTables(Run.ways)
     recent = deque(maxlen=256)
     streams = ([], [])
     timestamp = 0x200
@@ -386,7 +391,8 @@ def build_gap(rng):
     return gap
 
 
-def build_all():
+def build_all(ways=WAYS):
+    Run.ways = ways
     mixed, seed_run = build_mixed(random.Random(3))
     runs = [
         build_workload(random.Random(1)),
@@ -425,18 +431,21 @@ def main():
     arguments = parser.parse_args()
 
     stale = []
-    for case in build_all():
-        folder = CASES / case.name
-        folder.mkdir(exist_ok=True)
-        for name, lines in case.files().items():
-            text = "".join(line + "\n" for line in lines)
-            path = folder / name
-            if arguments.check:
-                if not path.exists() or path.read_text() != text:
-                    stale.append(str(path.relative_to(CASES)))
-            else:
-                path.write_text(text)
-        print(summary(case))
+    for ways, root in ((WAYS, CASES), (4, CASES / "ways4")):
+        print(f"{ways} ways, in {root.relative_to(CASES.parents[1])}")
+        root.mkdir(exist_ok=True)
+        for case in build_all(ways):
+            folder = root / case.name
+            folder.mkdir(exist_ok=True)
+            for name, lines in case.files().items():
+                text = "".join(line + "\n" for line in lines)
+                path = folder / name
+                if arguments.check:
+                    if not path.exists() or path.read_text() != text:
+                        stale.append(str(path.relative_to(CASES)))
+                else:
+                    path.write_text(text)
+            print(summary(case))
 
     if stale:
         print("stale vectors: " + ", ".join(stale))

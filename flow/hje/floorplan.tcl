@@ -31,6 +31,10 @@ set least_band [snap_up [expr {($core_width + 2 * $core_margin) / 1.3 - $fixed_h
 if {$band_height < $least_band} {
   set band_height $least_band
 }
+# A level may also set the band's least height, for the horizontal routes that cross it
+if {[info exists band_min_height] && $band_height < $band_min_height} {
+  set band_height $band_min_height
+}
 set core_height [expr {$band_height + $fixed_height - 2 * $core_margin}]
 set core_lx $core_margin
 set core_ly $core_margin

@@ -187,12 +187,20 @@ early-top: $(TOP_SYNTH)/netlist.v
 check-floorplan-slice: $(SLICE_PLACED).def
 	python3 scripts/check_floorplan.py --level hje_slice --config $(SLICE_CFG) --tables $(TABLES) --def $< --lef $(CELL_LEFS) $(RAM_LEF)
 
-ci: test mutants coverage synth-slice synth-top check-placed-slice equiv-slice-placed early-slice early-top check-floorplan-slice
+ci: test mutants coverage synth-slice synth-top check-placed-slice equiv-slice-placed early-slice early-top check-floorplan-slice \
+  ci-derivative
 
-# Whole sign-off from a clean checkout: the slice to its final layout and views, the top on
-# those views, then both sign-off runs and the project's own checks. The stages run one
-# make call after another, so that the top's synthesis sees the slice's views. Every check
-# runs even after one fails; each prints its verdict, and the target fails if any did.
+# The derivative's bench at both levels and the early sign-off of both its levels
+.PHONY: ci-derivative
+ci-derivative:
+	$(MAKE) -k DERIVATIVE=4way bench-top bench-slice early-slice early-top
+
+# Whole sign-off from a clean checkout: for the released engine and then the four-way
+# derivative, the slice to its final layout and views and the top on those views, the
+# engine's ECO revision, then every sign-off run and the project's own checks. The stages
+# run one make call after another, so that the top's synthesis sees the slice's views.
+# Every check runs even after one fails; each prints its verdict, and the target fails if
+# any did.
 SLICE_FINAL := $(BUILD)/$(SLICE_CFG)/final/hje_slice
 TOP_FINAL := $(BUILD)/$(TOP_CFG)/final/hje
 VERDICTS := $(BUILD)/verdicts
@@ -210,29 +218,44 @@ define judge
 endef
 
 signoff:
+	$(MAKE) layouts
+	$(MAKE) $(ECO_FINAL).def $(ECO_FINAL).gds
+	$(MAKE) DERIVATIVE=4way layouts
+	@rm -rf $(VERDICTS)
+	$(MAKE) verdicts-levels
+	$(MAKE) verdicts-eco
+	$(MAKE) DERIVATIVE=4way verdicts-levels
+	@echo "verdicts in $(VERDICTS)/all.txt"
+	@! grep -qE ': (FAIL|OPEN)' $(VERDICTS)/all.txt
+
+# Both levels of one configuration, to their final layouts and views
+.PHONY: layouts verdicts-levels verdicts-eco
+layouts:
 	$(MAKE) synth-slice equiv-slice
 	$(MAKE) $(SLICE_FINAL).def $(SLICE_FINAL).gds abstract-slice
 	$(MAKE) synth-top
 	$(MAKE) $(TOP_FINAL).def $(TOP_FINAL).gds
-	$(MAKE) $(ECO_FINAL).def $(ECO_FINAL).gds
-	@rm -rf $(VERDICTS)
-	$(call judge,signoff-hje_slice,$(SIGNOFF) signoff/hje_slice.toml --out $(BUILD)/signoff/hje_slice)
-	$(call judge,signoff-hje,$(SIGNOFF) signoff/hje.toml --out $(BUILD)/signoff/hje)
-	$(call judge,equiv-top,$(MAKE) equiv-top)
-	$(call judge,check-floorplan,$(MAKE) check-floorplan CHECK_STAGE=final)
-	$(call judge,reset-check,$(MAKE) reset-check)
-	$(call judge,scan-shift-slice,$(MAKE) scan-shift-slice SCAN_STAGE=final)
-	$(call judge,scan-shift-top,$(MAKE) scan-shift-top SCAN_STAGE=final)
-	$(call judge,flat-timing,$(MAKE) flat-timing)
-	$(call judge,probe-latency,$(MAKE) probe-latency)
-	$(call judge,targets,$(MAKE) targets)
+
+# Sign-off and own checks of one configuration's two levels; the derivative's own checks
+# carry its suffix
+verdicts-levels:
+	$(call judge,signoff-$(SLICE_CFG),$(SIGNOFF) signoff/$(SLICE_CFG).toml --out $(BUILD)/signoff/$(SLICE_CFG))
+	$(call judge,signoff-$(TOP_CFG),$(SIGNOFF) signoff/$(TOP_CFG).toml --out $(BUILD)/signoff/$(TOP_CFG))
+	$(call judge,equiv-top$(CFG_SUFFIX),$(MAKE) equiv-top)
+	$(call judge,check-floorplan$(CFG_SUFFIX),$(MAKE) check-floorplan CHECK_STAGE=final)
+	$(call judge,reset-check$(CFG_SUFFIX),$(MAKE) reset-check)
+	$(call judge,scan-shift-slice$(CFG_SUFFIX),$(MAKE) scan-shift-slice SCAN_STAGE=final)
+	$(call judge,scan-shift-top$(CFG_SUFFIX),$(MAKE) scan-shift-top SCAN_STAGE=final)
+	$(call judge,flat-timing$(CFG_SUFFIX),$(MAKE) flat-timing)
+	$(call judge,probe-latency$(CFG_SUFFIX),$(MAKE) probe-latency)
+	$(call judge,targets$(CFG_SUFFIX),$(MAKE) targets)
+
+verdicts-eco:
 	$(call judge,signoff-hje_eco,$(SIGNOFF) signoff/hje_eco.toml --out $(BUILD)/signoff/hje_eco)
 	$(call judge,equiv-eco,$(MAKE) equiv-eco)
 	$(call judge,check-floorplan-eco,$(MAKE) check-floorplan-eco)
 	$(call judge,flat-timing-eco,$(MAKE) flat-timing-eco)
 	$(call judge,targets-eco,$(MAKE) targets-eco)
-	@echo "verdicts in $(VERDICTS)/all.txt"
-	@! grep -qE ': (FAIL|OPEN)' $(VERDICTS)/all.txt
 
 # ECO revision: its proof against the RTL, its floorplan and pin targets, and its flat timing,
 # each as for the base top
@@ -273,6 +296,19 @@ handoff: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice $(SLICE_FIN
 	python3 scripts/pin_order.py --def $(TOP_FINAL).def --out $(HANDOFF)/hje/hje_pins.txt
 	python3 scripts/pin_order.py --def $(ECO_FINAL).def --base $(TOP_FINAL).def --out $(HANDOFF)/hje_eco/hje_pins.txt
 	@ls $(HANDOFF)/hje $(HANDOFF)/hje_eco $(HANDOFF)/hje_slice
+	$(MAKE) DERIVATIVE=4way handoff-derivative
+
+# The derivative's views, as the base's: both levels, no revision
+.PHONY: handoff-derivative
+handoff-derivative: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice $(SLICE_FINAL).gds $(SLICE_FINAL).v
+	@rm -rf $(HANDOFF)/$(TOP_CFG) $(HANDOFF)/$(SLICE_CFG)
+	@mkdir -p $(HANDOFF)/$(TOP_CFG) $(HANDOFF)/$(SLICE_CFG)
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_VIEWS) constraints/hje_func.sdc \
+	  constraints/hje_shift.sdc $(HANDOFF)/$(TOP_CFG)/
+	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(SLICE_VIEWS) constraints/hje_slice_func.sdc \
+	  constraints/hje_slice_shift.sdc $(HANDOFF)/$(SLICE_CFG)/
+	python3 scripts/pin_order.py --def $(TOP_FINAL).def --out $(HANDOFF)/$(TOP_CFG)/hje_pins.txt
+	@ls $(HANDOFF)/$(TOP_CFG) $(HANDOFF)/$(SLICE_CFG)
 
 # Own checks beside sign-off: the four-state reset check of the top RTL and the scan shift
 # through every chain of the stitched netlists. To see the reset check fail, copy rtl/ into

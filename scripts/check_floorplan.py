@@ -11,10 +11,12 @@ SLICE_UTILIZATION = 0.52
 # Before the clock tree the slice lacks the tree and the hold cells, which add three
 # points from placement to the final stage in release 1.1 (49.4% to 52.3%; five points on
 # release 1.0's trial netlist, whose chains took far more hold cells), so a placed slice
-# aims that much lower. Either way two points are allowed: the core grows in steps of
-# 2.16 um (about one point) and repair adds a point more or less from run to run.
+# aims that much lower. With the tree a slice must lie within one point of 52%. Before it
+# two points are allowed, since repair and the tree add a point more or less from run to
+# run.
 TREE_ALLOWANCE = 0.03
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.01
+PLACED_UTILIZATION_TOLERANCE = 0.02
 SLVT_SHARE_MAX = 0.35
 CHANNEL_MAX_UM = 12.0
 ASPECT_RANGE = (1.0, 1.3)
@@ -389,7 +391,8 @@ class Checker:
         clock_loads = len(self.design.nets.get(self.design.pins["clk"].net, [])) - 1
         tree = clock_loads <= 4
         aim = SLICE_UTILIZATION if tree else SLICE_UTILIZATION - TREE_ALLOWANCE
-        low, high = aim - UTILIZATION_TOLERANCE, aim + UTILIZATION_TOLERANCE
+        tolerance = UTILIZATION_TOLERANCE if tree else PLACED_UTILIZATION_TOLERANCE
+        low, high = aim - tolerance, aim + tolerance
         self.report("utilization", low <= utilization <= high,
                     "%.1f%% of the core less macros, %s (%.0f to %.0f%%); %.1f%% with macros"
                     % (100 * utilization, "with the clock tree" if tree else "before the clock tree",

@@ -170,6 +170,20 @@ eco-top: $(TOP_FLOW)/eco/hje.odb
 final-top: $(TOP_FLOW)/final/hje.odb $(TOP_FLOW)/final/hje.gds
 abstract-top: $(TOP_VIEWS)
 
+# Worst paths of each way's read data from the tables into the capture flops and through
+# the compares, at the stages named (reports in $(SLICE_FLOW)/way_paths)
+.PHONY: way-paths
+WAY_PATHS_STAGES ?= place groute final
+
+way-paths:
+	@for stage in $(WAY_PATHS_STAGES); do \
+	  WAY_PATHS_STAGE=$$stage FLOW_DESIGN=hje_slice FLOW_CONFIG=$(SLICE_CFG) FLOW_STAGE=way_paths \
+	    FLOW_BUILD=$(SLICE_FLOW) FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_RUN) -log $(SLICE_FLOW)/way_paths/$$stage.log flow/lib/stage.tcl > /dev/null \
+	    || { tail -20 $(SLICE_FLOW)/way_paths/$$stage.log; exit 1; }; \
+	  echo "$$stage:"; cat $(SLICE_FLOW)/way_paths/$$stage.txt; \
+	done
+
 # Floorplan and scan targets of both levels at one stage (CI checks the placed slice alone)
 CHECK_STAGE ?= clock
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

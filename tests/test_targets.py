@@ -129,8 +129,8 @@ def run_slice(def_path, signoff_dir=CASES / "signoff_slice"):
 
 def test_slice_utilization_and_slvt_pass():
     found, lines = run_slice(CASES / "slice.def")
-    # 150 um2 of cells and 3 um2 of taps over 18 x 18 um less one 6 x 6 um macro
-    assert found["slice_utilization_pct"] == ("53.1", "52+-2", "PASS")
+    # 150 um2 of cells and 1.5 um2 of taps over 18 x 18 um less one 6 x 6 um macro
+    assert found["slice_utilization_pct"] == ("52.6", "52+-1", "PASS")
     assert found["slvt_share_slice_pct"] == ("27.3", "<=35", "PASS")
     assert any("sign-off's utilisation_pct 74.1%" in line for line in lines)
 
@@ -139,7 +139,15 @@ def test_slice_utilization_fails_on_a_sparse_core(tmp_path):
     path = variant(tmp_path, "slice.def", "- u_buf5 BUFx4_ASAP7_75t_L + PLACED ( 1000 7000 ) N ;\n", "")
     edit(path, "- u_buf4 BUFx4_ASAP7_75t_L + PLACED ( 11000 4000 ) N ;\n", "")
     found, _ = run_slice(path)
-    assert found["slice_utilization_pct"] == ("42.7", "52+-2", "FAIL")
+    assert found["slice_utilization_pct"] == ("42.2", "52+-1", "FAIL")
+
+
+def test_slice_utilization_fails_past_one_point(tmp_path):
+    # A second tap takes the slice to 53.1%, which two points would have allowed
+    path = variant(tmp_path, "slice.def", "- FILLER_0 FILLERxp5_ASAP7_75t_L",
+                   "- TAP_1 TAPCELL_ASAP7_75t_L + FIXED ( 16000 4000 ) N ;\n- FILLER_0 FILLERxp5_ASAP7_75t_L")
+    found, _ = run_slice(path)
+    assert found["slice_utilization_pct"] == ("53.1", "52+-1", "FAIL")
 
 
 def test_slice_utilization_leaves_out_fill_and_decap(tmp_path):
@@ -147,14 +155,14 @@ def test_slice_utilization_leaves_out_fill_and_decap(tmp_path):
     path = variant(tmp_path, "slice.def", "- DECAP_0 DECAPx1_ASAP7_75t_L",
                    "- FILLER_2 FILLERxp5_ASAP7_75t_L + PLACED ( 14000 16000 ) N ;\n- DECAP_0 DECAPx1_ASAP7_75t_L")
     found, _ = run_slice(path)
-    assert found["slice_utilization_pct"][0] == "53.1"
+    assert found["slice_utilization_pct"][0] == "52.6"
 
 
 def test_slice_utilization_fails_without_a_clock_tree(tmp_path):
     path = variant(tmp_path, "slice.def", "- clk ( PIN clk ) ( clock_buf A ) ;",
                    "- clk ( PIN clk ) ( clock_buf A ) ( u_buf0 A ) ( u_buf1 A ) ( u_buf2 A ) ( u_buf3 A ) ;")
     found, _ = run_slice(path)
-    assert found["slice_utilization_pct"] == ("missing", "52+-2", "FAIL")
+    assert found["slice_utilization_pct"] == ("missing", "52+-1", "FAIL")
 
 
 def test_slice_slvt_share_fails_past_the_limit(tmp_path):

@@ -147,6 +147,56 @@ def build_workload(rng):
     return workload
 
 
+def build_full_burst(rng, ways):
+    """Groups of one stream's writes and then three probes from the other stream that
+    match ``ways``, ``ways`` and ``ways`` - 1 times: key A written ``ways`` times and
+    probed twice, key B written ``ways`` - 1 times and probed once, and ``ways`` - 3
+    single writes of other keys. Each group has as many matches as probes, and its three
+    probes reach n + 8 matches at four ways (4, 4, 3 after eight writes). There the match
+    buffer has no entry to spare for the room flag's one-record error."""
+    slice_index = 0
+    keys = fresh_keys(rng, SEED_RESET, slice_index)
+    r_beats = []
+    s_beats = []
+    streams = (r_beats, s_beats)
+    timestamp = 0x100
+    total = 0
+    while total < SUSTAINED_TUPLES:
+        group_keys = []
+        buckets = set()
+        while len(group_keys) < ways - 1:
+            key = next(keys)
+            bucket = bucket_of(key, SEED_RESET)
+            if bucket not in buckets:
+                buckets.add(bucket)
+                group_keys.append(key)
+        key_a, key_b, others = group_keys[0], group_keys[1], group_keys[2:]
+        setup = rng.choice((R, S))
+        writes = [key_a] * ways + [key_b] * (ways - 1) + others
+        for key in writes:
+            streams[setup].append(Beat.tuple(key, timestamp, rng.getrandbits(32)))
+            timestamp += 1
+        for key in (key_a, key_a, key_b):
+            streams[1 - setup].append(Beat.tuple(key, timestamp, rng.getrandbits(32)))
+            timestamp += 1
+        total += len(writes) + 3
+
+    r_beats.append(Beat.punct(timestamp))
+    s_beats.append(Beat.punct(timestamp))
+
+    burst = Run("workload", r_beats, s_beats)
+    counts = burst.result.match_counts(slice_index)
+    bound = check_burst_bound(counts)
+    assert sum(counts) == len(counts)
+    assert bound.excess == 3 * ways - 4 <= BURST_BOUND
+    assert set(counts) == {0, ways - 1, ways}
+    burst.notes.append(
+        f"slice {slice_index}, {len(counts)} probes, {sum(counts)} matches, "
+        f"worst burst {bound.length} probes with {bound.length + bound.excess} matches"
+    )
+    return burst
+
+
 def build_random02(rng):
     """Every probe has 0 or 2 matches, drawn at random. A 2 needs a key with exactly two
     live entries in the other table, and a 0 preferably completes such a pair, so we
@@ -410,6 +460,11 @@ def build_all(ways=WAYS):
     return runs
 
 
+def full_burst(ways):
+    Run.ways = ways
+    return [build_full_burst(random.Random(6), ways)]
+
+
 def summary(case):
     result = case.result
     counters = result.counters
@@ -430,11 +485,14 @@ def main():
                         help="compare with the files on disk instead of writing them")
     arguments = parser.parse_args()
 
+    # The full-burst vectors take the workload run's name, so that the bench's workload
+    # test measures them when pointed at their folder with +cases.
+    sets = [(WAYS, CASES, build_all), (4, CASES / "ways4", build_all), (4, CASES / "ways4_burst", full_burst)]
     stale = []
-    for ways, root in ((WAYS, CASES), (4, CASES / "ways4")):
+    for ways, root, build in sets:
         print(f"{ways} ways, in {root.relative_to(CASES.parents[1])}")
         root.mkdir(exist_ok=True)
-        for case in build_all(ways):
+        for case in build(ways):
             folder = root / case.name
             folder.mkdir(exist_ok=True)
             for name, lines in case.files().items():

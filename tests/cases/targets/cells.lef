@@ -24,7 +24,7 @@ END INVx1_ASAP7_75t_SL
 
 MACRO TAPCELL_ASAP7_75t_L
   CLASS CORE WELLTAP ;
-  SIZE 1.0 BY 3.0 ;
+  SIZE 0.5 BY 3.0 ;
 END TAPCELL_ASAP7_75t_L
 
 MACRO FILLERxp5_ASAP7_75t_L

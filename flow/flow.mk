@@ -170,8 +170,8 @@ eco-top: $(TOP_FLOW)/eco/hje.odb
 final-top: $(TOP_FLOW)/final/hje.odb $(TOP_FLOW)/final/hje.gds
 abstract-top: $(TOP_VIEWS)
 
-# Worst paths of each way's read data from the tables into the capture flops and through
-# the compares, at the stages named (reports in $(SLICE_FLOW)/way_paths)
+# Worst paths of each way's tables: into their inputs, from them into the capture flops and
+# on through the compares, at the stages named (reports in $(SLICE_FLOW)/way_paths)
 .PHONY: way-paths
 WAY_PATHS_STAGES ?= place groute final
 

@@ -1,6 +1,7 @@
-# Worst paths of each way's read data at one stage of the slice: from the two tables of the
-# way (R and S, whichever the probe reads) into the way's capture flops, and from those
-# flops through the key and interval compares. Reports only; the stage is not changed.
+# Worst setup slack of each way's paths at one stage of the slice: from each of the way's
+# two tables (R and S, whichever the probe reads) into the way's capture flops (read), into
+# each table's inputs (write: the table stage's address, data and enables), and from the
+# capture flops through the key and interval compares. Reports only.
 
 set from_stage $::env(WAY_PATHS_STAGE)
 open_stage $from_stage
@@ -24,7 +25,7 @@ if {$from_stage in {floorplan scan pdn place repair}} {
 set reports [stage_dir way_paths]
 file mkdir $reports
 set out [open $reports/$from_stage.txt w]
-puts $out [format "%-5s %-6s %-22s %10s" way table from "slack_ps"]
+puts $out [format "%-5s %-6s %-22s %10s %10s" way table from "read_ps" "write_ps"]
 set tables [instances_of $table_master]
 set ways [expr {[llength $tables] / 2}]
 for {set way 0} {$way < $ways} {incr way} {
@@ -33,7 +34,9 @@ for {set way 0} {$way < $ways} {incr way} {
     set macro [lindex $tables $index]
     set path [find_timing_paths -from [get_cells [$macro getName]] -to $capture -path_delay max]
     set slack [expr {[llength $path] ? [get_property $path slack] : "none"}]
-    puts $out [format "%-5d %-6s %-22s %10.1f" $way $table [string map {\\ {}} [$macro getName]] $slack]
+    set into [find_timing_paths -to [get_cells [$macro getName]] -path_delay max]
+    puts $out [format "%-5d %-6s %-22s %10.1f %10.1f" $way $table [string map {\\ {}} [$macro getName]] $slack \
+      [get_property $into slack]]
   }
   set path [find_timing_paths -from $capture -path_delay max]
   puts $out [format "%-5d %-6s %-22s %10.1f" $way compare "g_way_data\[$way\]" [get_property $path slack]]

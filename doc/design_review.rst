@@ -234,3 +234,87 @@ in the same form.
        within |2^30| it passes, and it catches the mutant that holds the S
        head hold at 0.
      - ``gap``, ``gap_own_head``
+
+Review of the four-way derivative
+=================================
+
+The plan of the four-way derivative (specification section Four-way derivative) was
+reviewed against the requirements alone, before its layout was signed off. The review
+worked area, pin counts, the 512-bit read path, the M7 crossings, the port budgets at SS
+and FF, and the clock and power plans through the plan. Six findings came out. Each was
+then checked on the RTL or the layouts where that was possible, and the last column
+names the run that shows the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - serious, not reproduced
+     - At four ways the match buffer has 6 rows of 4, exactly B + 4 × ``WAYS`` = 24
+       entries, so no entry is spare for the room flag, which counts the record
+       that goes straight out as buffered. After probes matching 4, 4 and 3
+       (a burst of n + 8), a cycle model of the stated rules held the next
+       issue for a cycle and gave 917 tuples per 1,000 cycles.
+     - None needed. The run below drives exactly that pattern into slice 0 of the
+       four-way RTL (each group writes one key 4 times and another 3 times plus one
+       more key, then probes the first key twice and the second once, so every
+       group has as many matches as probes), and the locked bench measured 1,000
+       tuples per 1,000 cycles and passed. The proposed deeper buffer
+       (``MATCH_ROWS`` = 4 + ceil((B + 1) / ``WAYS``)) was therefore not made.
+     - ``workload`` with ``+cases=tests/cases/ways4_burst`` in both derivative
+       levels' bench runs
+   * - D2
+     - serious, open
+     - The kept east M7 column carries no supply straps over the slices, so the
+       east 50 um of ``u_slice1`` and ``u_slice3`` (the whole of table pair 3)
+       is fed only along the slices' own M6 pins from the west. The slice's 2%
+       is measured from its M6 pins as ideal sources and the top's 1% draws each
+       slice's current at its pin midline, so neither analysis sees that drop.
+       By the plan's 3.6 mV per um it may reach about 24 mV at the slice's east
+       edge. Release 1.1 has the same strip.
+     - Not fixed in this release, because the column is kept for the revision's
+       routes. A flat static analysis of the engine, or the top's analysis with
+       each slice's current placed by position, would measure it. Listed as open
+       in the README for both the engine and the derivative.
+     - none yet
+   * - D3
+     - moderate
+     - The power section kept the three-way figures (49 mW and 3.6 mV per um). Two
+       more tables add at least 6 mW to a slice, so the drop along the pins to the
+       nearest M7 strap grows to at least 4.0 mV per um.
+     - The section now gives the four-way slice's power and both levels' drops from
+       their sign-off runs.
+     - sign-off ``ir`` and ``power`` of ``hje_4way_slice`` and ``hje_4way``
+   * - D4
+     - minor
+     - The chosen pair channel (12.744 um) and the least channel (11.88 um with one
+       more logic row) lie within 0.002 points of 52% of each other, so rounding of
+       the planned cell area decides between them, and the text's claim that the row
+       keeps the least channels was wrong.
+     - The flow computes the area exactly and took 12.744 um. Both outlines meet
+       every floorplan rule. The sentence is corrected.
+     - ``make check-floorplan`` of the derivative
+   * - D5
+     - minor
+     - Three derived figures were off: the longest bus is about 388 um against
+       release 1.1's 358 um as built (not shorter than a planned 400 um), which
+       leaves inputs 35 ps rather than 80 ps for skew; the wider slice gives 12%
+       more free M7 tracks, not 7%; and a slice kept at release 1.1's height gives
+       an engine 1.44 wide to high with the kept band, not 1.49.
+     - Corrected in the specification. None changes a decision.
+     - flat timing of the derivative (slice boundary paths at SS)
+   * - D6
+     - minor
+     - The table stage's fan-out now spans four pair channels over 145 um (115 um at
+       three ways), and the emit stage collects from four channels. The plan gave no
+       slack for either.
+     - The trial reports both: into the tables' inputs -34.0 ps at placement before
+       repair (release 1.1: +81.1 ps), +60.7 ps at global route and +98.1 ps at the
+       final stage; through the compares +65.4, +87.6 and +94.5 ps.
+     - ``make DERIVATIVE=4way way-paths``

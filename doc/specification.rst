@@ -1569,10 +1569,12 @@ engine lies within 1.22 ± 0.06 wide to high the one nearest 52% is taken
             = 195.696 × 114.48 um                                = 22,403 um2
 
 Kept at release 1.1's slice height (105.84 um, a 101.52 um core), 52% would need a
-core 207.8 um wide, a slice of about 212 × 106 um and an engine of about 431 × 288 um,
-1.49 wide to high, outside 1.0 to 1.3. Wider channels only widen the slice further,
-so the slice grows in height instead, and the row keeps the least channels that the
-search allows.
+core 207.8 um wide, a slice of about 212 × 106 um and, with the band below, an engine
+of about 431 × 299 um, 1.44 wide to high, outside 1.0 to 1.3. Wider channels only widen
+the slice further, so the slice grows in height instead. The least channel (11.88 um)
+with one more logic row lies 0.002 points further from 52% than the outline taken, so
+the search, which works from the exact cell area, took the 12.744 um channel; both
+outlines meet every floorplan rule.
 
 Engine outline
 --------------
@@ -1604,8 +1606,8 @@ utilization.)
 One third of the M7 tracks is reserved as in the base (16 of every 48 tracks over the
 whole engine, the last stripe cut by the east edge), and the north slices' buses cross
 the south slices on the remaining two thirds. The slice is 21 um wider than release
-1.1's, so each slice offers about 7% more free M7 tracks for the same buses, whose
-widths do not depend on ``WAYS``.
+1.1's, so each slice offers 12% more free M7 tracks for the same buses, whose widths do
+not depend on ``WAYS``.
 
 The 512-bit read path
 ---------------------
@@ -1627,11 +1629,13 @@ Port budgets
 The slice's port budgets are derived again from the derivative's floorplan. A north
 slice's pins lie on its south edge, facing the row channel. The longest bus runs from
 the band over a south slice (114.48 um) and the row channel (10.80 um), along up to a
-slice's width (195.70 um) and up to the band's height (66.96 um): about 390 um on M7,
-against about 400 um planned for the base. With four repeater stages the top still
-spends about 65 + 4 × 45 = 245 ps, or 257 ps derated, so 35% of the period (292 ps)
-left outside the slice for inputs and outputs still holds, and the slice's
-constraints are those of the base. At FF the same paths are about 40% faster, and the
+slice's width (195.70 um) and up to the band's height (66.96 um): about 388 um on M7,
+30 um more than in release 1.1 as built (358 um) but within the four stages of about
+100 um that the base's budget assumed. The top still spends about 65 + 4 × 45 = 245 ps,
+or 257 ps derated, so 35% of the period (292 ps) left outside the slice still holds
+and leaves inputs 35 ps for skew between the clock trees (outputs about 80 ps). The
+slice's constraints are therefore those of the base, and flat timing of the engine
+checks the boundary paths with both trees. At FF the same paths are about 40% faster, and the
 minimum input and output delays of 0 leave the hold of the slice's port paths to the
 slice, as in the base.
 

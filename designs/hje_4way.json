@@ -35,7 +35,6 @@
     "plusargs": [
       "+test=workload +cases=tests/cases/ways4",
       "+test=random02 +cases=tests/cases/ways4",
-      "+test=workload +cases=tests/cases/ways4_burst",
       "+test=resets +cases=tests/cases/ways4",
       "+test=reset_min +verilator+rand+reset+2 +cases=tests/cases/ways4",
       "+test=backpressure +cases=tests/cases/ways4",

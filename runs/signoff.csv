@@ -15,6 +15,21 @@ hje,setup_slack_ns,0.02648
 hje,synth_cells,34190
 hje,timed_endpoints,53742
 hje,wire_length_um,612002
+hje_4way_slice,bench_probe_latency_cycles,15
+hje_4way_slice,bench_slice_tuples_per_kcycle,1000
+hje_4way_slice,bench_slice_tuples_random_per_kcycle,922
+hje_4way_slice,cell_area_um2,5024.43
+hje_4way_slice,core_area_um2,21082
+hje_4way_slice,die_area_um2,22403.3
+hje_4way_slice,excepted_endpoints,0
+hje_4way_slice,exceptions,2
+hje_4way_slice,hold_slack_ns,0.010968
+hje_4way_slice,period_ns,0.833
+hje_4way_slice,power_mw,63.0215
+hje_4way_slice,setup_slack_ns,0.099834
+hje_4way_slice,synth_cells,22282
+hje_4way_slice,timed_endpoints,37018
+hje_4way_slice,wire_length_um,307322
 hje_eco,bench_probe_latency_cycles,15
 hje_eco,bench_slice_tuples_per_kcycle,1000
 hje_eco,bench_slice_tuples_random_per_kcycle,947

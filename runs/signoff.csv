@@ -15,6 +15,22 @@ hje,setup_slack_ns,0.02648
 hje,synth_cells,34190
 hje,timed_endpoints,53742
 hje,wire_length_um,612002
+hje_4way,bench_probe_latency_cycles,15
+hje_4way,bench_slice_tuples_per_kcycle,1000
+hje_4way,bench_slice_tuples_random_per_kcycle,922
+hje_4way,cell_area_um2,7551.05
+hje_4way,core_area_um2,122835
+hje_4way,die_area_um2,126419
+hje_4way,excepted_endpoints,572
+hje_4way,exceptions,20
+hje_4way,hold_slack_ns,0.007984
+hje_4way,max_delays_ns,10.833
+hje_4way,period_ns,0.833
+hje_4way,power_mw,387.042
+hje_4way,setup_slack_ns,0.045744
+hje_4way,synth_cells,34239
+hje_4way,timed_endpoints,53742
+hje_4way,wire_length_um,633063
 hje_4way_slice,bench_probe_latency_cycles,15
 hje_4way_slice,bench_slice_tuples_per_kcycle,1000
 hje_4way_slice,bench_slice_tuples_random_per_kcycle,922

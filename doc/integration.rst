@@ -237,6 +237,40 @@ these ways, in both revisions:
 
 Release 1.0 is still rebuilt from its own commit (README, Status).
 
+Four-way derivative
+===================
+
+Release 1.2 adds a derivative of the engine built from the same RTL with four ways per
+table (``hje_4way``, with its slice ``hje_4way_slice``): 8 ``fakeram_256x128`` in each
+slice and 48 macros in all, and a window of 4,096 tuples per stream instead of 3,072.
+Function, ports, registers, clocks, modes, constraints and scan chains (count, ports and
+lengths of the top's own chains) are those of the engine, so everything above holds for
+it except what follows. ``make handoff`` writes its views as for ``hje`` into
+``build/handoff/hje_4way/`` and ``build/handoff/hje_4way_slice/``, with its own pin table.
+No ECO revision of the derivative is made in this release. It keeps the north strip and
+the east M7 column free as the base does, so a north-edge revision can be made on it
+later with the same script.
+
+* Outline: 399.50 × 316.44 um (126,418 um2), 1.262 wide to high. The slices are
+  195.70 × 114.48 um, in the same two columns and two rows above a band of 66.96 um,
+  with the same 2.16 um and 10.80 um channels.
+* Pins: the same edges and layers as the engine's. In the derivative's layout the
+  ingest pins lie 31.2 to 48.7 um from the south edge on the west edge and the result
+  pins 29.9 to 67.0 um on the east edge; the south pins keep to M5. Read the order from
+  its pin table.
+* Port budgets: those of the base revision. Inside the engine each slice keeps 35% of
+  the period outside its ports, which the derivative's floorplan was checked against
+  again (*Callicarpa-HJE specification*, section Four-way derivative, Port budgets).
+* M7: the same reservation from the west edge, a third of the tracks (33.4% of the
+  width), and the 54.144 um column up the east side kept empty of signals.
+* Power and IR: at the workload a slice draws 63.0 mW at the typical corner (49.3 mW
+  at three ways), 51.0 mW of it in its eight tables, and the engine 387.0 mW (331.7 mW at three ways).
+  The static drop is 0.55% (VDD) and 0.47% (VSS) inside a slice, against 2%, and
+  0.77% (VDD, 5.4 mV, beside ``u_slice1``) and 0.56% (VSS) in the top, against 1%.
+* Scan: each slice chain holds 2,146 flops (1,952 or 1,953 at three ways); the top's
+  own chains are unchanged in length (234 on ``pclk``, 2,985 or 2,986 on ``clk``).
+  Test patterns must be generated from the derivative's netlists.
+
 Scan
 ====
 

@@ -1656,6 +1656,13 @@ slice (18 mW at three ways). The shares of the 3% per rail stay 2% inside a slic
 (14 mV at 0.70 V) and 1% in the top (7 mV). The slice grid keeps its pitches, so its
 drop grows only with its current. In the top a slice's current is drawn at the middle
 of its M6 pins and runs along them to the nearest M7 strap of its rail, about 3.6 mV
-for each micron at 49 mW; the top's grid puts a strap of each rail within a micron of
-every slice's pin midline, which ``flow/hje/pdn.tcl`` works out from the slices' pins
-and so follows the wider slice.
+for each micron at 49 mW and so about 4.6 mV at the derivative's 63 mW. The top's grid
+puts a strap of each rail within a micron of every slice's pin midline, which
+``flow/hje/pdn.tcl`` works out from the slices' pins and so follows the wider slice.
+
+The derivative's sign-off runs measure at the workload: a slice draws 63.0 mW at TT
+(51.0 mW of it in its tables; 49.3 mW at three ways) and drops 3.9 mV (0.55%) on VDD
+and 3.3 mV (0.47%) on VSS, and the engine draws 387.0 mW and its top drops 5.4 mV
+(0.77%) on VDD beside ``u_slice1`` and 3.9 mV (0.56%) on VSS. Neither analysis sees the
+drop along the M6 pins of the east slices' strip under the kept M7 column, which has no
+strap of its own (*Callicarpa-HJE design review*, D2); it stays open.

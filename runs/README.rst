@@ -513,3 +513,51 @@ clocks. Area is the die's. Each run has its record beside this table.
      - --
      - 0 router violations
      - 106,649
+   * - Four-way derivative, first slice outline at 11.4% growth (``derivative-4way.rst``)
+     - hje_4way_slice
+     - final stage, flow figures
+     - +92.4
+     - 0
+     - +8.1
+     - 44 edges, all with free tracks
+     - 0 router violations
+     - 22,206
+   * - Four-way derivative, slice at 13.9% growth (``derivative-4way.rst``,
+       ``release-1.2.rst``)
+     - hje_4way_slice
+     - GDS; SIGNOFF PASS with --record (27 checks) and with --release (28)
+     - +99.8
+     - 0
+     - +11.0
+     - 52 edges, all with free tracks
+     - 0
+     - 22,403
+   * - Four-way derivative, top with the band at 60.48 um (``derivative-4way.rst``)
+     - hje_4way
+     - global route
+     - +15.0
+     - 0
+     - +4.1
+     - 54 edges
+     - not routed
+     - 123,829
+   * - Four-way derivative, top with the band at 66.96 um (``derivative-4way.rst``,
+       ``release-1.2.rst``)
+     - hje_4way
+     - GDS; SIGNOFF PASS with --record (29 checks); release run in the record
+     - +45.7
+     - 0
+     - +8.0
+     - 8 edges, one short of tracks
+     - 0
+     - 126,418
+   * - Release 1.2 runs of the engine and revision, signoff run --release on release 1.1's
+       layouts (``release-1.2.rst``)
+     - all three
+     - SIGNOFF PASS: hje_slice 29, hje 30, hje_eco 31 checks
+     - +104.5 (slice), +26.5 (base), +18.4 (revision)
+     - 0
+     - +10.8 (slice), +10.0 (base), +7.1 (revision)
+     - 6 (base)
+     - 0
+     - 18,472 (slice), 106,649

@@ -1,0 +1,94 @@
+Release 1.2: record and release runs
+====================================
+
+Release 1.2 is release 1.1's engine and ECO revision, unchanged, and the four-way
+derivative. All runs below are whole ``signoff run`` calls in the working checkout, one
+at a time, at ``-j 10`` to ``-j 12``, each into its own default folder
+``build/signoff/NAME``.
+
+Released engine and revision
+----------------------------
+
+The layouts in the working checkout were release 1.1's (final DEF SHA-256 prefixes
+acead09ad9816676, df494a1558709702 and 698b66c438e8d5ec). After the RTL took ``WAYS``
+from a define, both levels were synthesized again and their netlists compared equal to
+release 1.1's byte for byte, and the three release runs went on those layouts:
+
+================  ========  =================================================================
+Configuration     Commit    Verdict
+================  ========  =================================================================
+``hje_slice``     4034fdf   SIGNOFF PASS hje_slice: 29 passed; not applicable: frozen, antenna,
+                            rebuilt, levels, faults
+``hje``           d240360   SIGNOFF PASS hje: 30 passed; not applicable: frozen, antenna,
+                            rebuilt, faults
+``hje_eco``       57fd6fb   SIGNOFF PASS hje_eco: 31 passed; not applicable: antenna, rebuilt,
+                            faults
+================  ========  =================================================================
+
+The lock (with the two new limits files) and the record against release 1.1's figures
+passed in each. The commits between them and the release commit eeb49a5 change nothing
+that these runs read for these configurations: the RTL, the bench and the engine's
+vectors, the design descriptions and sign-off configurations of the three, the
+constraints, the pending list and the layouts are the same, and ``runs/signoff.csv``
+gains only the derivative's rows (``git diff 4034fdf eeb49a5`` touches the derivative's
+files, the Makefile, ``flow/flow.mk``'s report target, own checks, tests, records and
+documents). ``make signoff`` from a clean checkout rebuilt the three layouts to the same
+DEFs (below).
+
+Derivative
+----------
+
+The derivative's first whole run of the top was killed when the machine ran out of disk
+space (the build cache held old runs, which were deleted), and the second when it ran
+out of memory beside a CI run in another checkout; neither got to a verdict. The third
+stood alone. Its bench also failed once on the bench's limit of 12 runs, with the
+full-burst run added to the top's bench as a thirteenth; that run now stays on the
+slice level's bench.
+
+====================  ========  ==========================================================
+Run                   Commit    Verdict
+====================  ========  ==========================================================
+``hje_4way_slice``,   e3e3964   SIGNOFF PASS hje_4way_slice: 27 passed; not applicable:
+``--record``                    frozen, antenna, rebuilt, levels, goals, faults, record
+``hje_4way``,         cb32186   SIGNOFF PASS hje_4way: 29 passed; not applicable: frozen,
+``--record``                    antenna, rebuilt, faults, record
+``hje_4way_slice``,   eeb49a5   SIGNOFF PASS hje_4way_slice: 28 passed; not applicable:
+``--release``                   frozen, antenna, rebuilt, levels, goals, faults
+``hje_4way``,         e979b1c   SIGNOFF PASS hje_4way: 30 passed; not applicable: frozen,
+``--release``                   antenna, rebuilt, faults
+====================  ========  ==========================================================
+
+Main figures of the record runs:
+
+=======================================  ===================  ===================
+Figure                                   ``hje_4way_slice``   ``hje_4way``
+=======================================  ===================  ===================
+setup at SS, func                        +99.8 ps             +45.7 ps
+hold at FF, func                         +11.0 ps             +8.0 ps
+setup at SS, shift                       +6,212.7 ps          +4,309.4 ps
+worst setup path ends at                 ``emit_match[2]``    ``s_axis_tready``
+power at TT, workload                    63.02 mW             387.04 mW
+IR drop, VDD and VSS                     0.55%, 0.47% (2%)    0.77%, 0.56% (1%)
+mutants caught                           29 of 30             30 of 30
+die area                                 22,403 um2           126,418 um2
+=======================================  ===================  ===================
+
+Both release runs passed the lock and the record (17 and 18 items), and the top's goal
+(``bench_slice_tuples_per_kcycle`` 1000, at least 1000). Excerpts of all five release
+runs are in ``release-1.2-excerpts.txt``. The surviving mutant of the slice holds the bucket pointer's reset at 0
+(``rtl/hje_slice.sv`` line 202), as in the engine's slice.
+
+The project's own checks on the same layouts (``make DERIVATIVE=4way ...``): eqcheck of the
+synthesized slice and of the final top EQUIVALENT; ``check-floorplan`` at the final
+stage all rules passed (51.9% within one point, 8 tables in 4 mirrored pairs, channels
+2.16 and 10.80 um, 1.262 wide to high, 33.4% of M7 reserved, pin sides, 21 chains
+covering every scan flop); the reset check 0 errors on three seeds; both scan shifts
+SCAN SHIFT PASS (4 chains of 2,146 flops, 21 chains); flat timing FLAT PASS (setup
++38.7 ps at SS, hold +9.3 ps at FF, shift setup +4,293.1 ps); probe latency 7 cycles at
+each slice; the targets all passed (SLVT 1.7% and 4.6%, engine IR 9.25 mV on VDD of 21,
+flat clock skew 61.2 ps of 80).
+
+Clean checkout
+--------------
+
+CLEAN_CHECKOUT

@@ -54,6 +54,13 @@ routed                              no                0 violations
 setup / hold, final                 --                +38.7 / +9.8
 ==================================  ================  ================
 
+The pictures of both levels at global route (``hje_4way_slice_groute.png``,
+``hje_4way_groute.png``) and at the final stage (``hje_4way_slice_final.png``,
+``hje_4way_final.png``) show the four table pairs along the slice's north edge with the
+capture and compare logic in the pair channels, and the band under the four slices.
+The overflow edges of the congestion reports lie where those figures name them; no
+picture of them was drawn.
+
 Way data
 --------
 

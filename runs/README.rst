@@ -561,3 +561,12 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 6 (base)
      - 0
      - 18,472 (slice), 106,649
+   * - make signoff from a clean checkout of e979b1c, release 1.2 (``make-signoff.rst``)
+     - all five
+     - GDS; SIGNOFF PASS at all five levels, every own check passes
+     - +104.5 (slice), +26.5 (base), +18.4 (revision), +99.8 (4-way slice), +45.7 (4-way top)
+     - 0
+     - +10.8, +10.0, +7.1, +11.0, +8.0
+     - 6 (base), 52 and 8 (derivative), closed by detailed routing
+     - 0
+     - 18,472 and 106,649; 22,403 and 126,418

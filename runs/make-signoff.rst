@@ -278,3 +278,43 @@ The revision's figures equal its record run's (``release-1.1.rst``): setup +18.4
 SS, hold +7.1 ps at FF, 1,229 cells changed, IR drop 0.87%, 332.41 mW; flat timing
 +17.2 ps setup at SS and +7.9 ps hold at FF. The record checks of all three levels
 passed (the revision's 19 of 19).
+
+Tenth run, commit e979b1c: release 1.2
+--------------------------------------
+
+``make signoff SIGNOFF_JOBS=12`` in a fresh clone of commit e979b1c with an empty
+``build/`` took 111 minutes, with the machine shared for part of it (the build was held
+for about 18 minutes while a release run of the working checkout finished, so that no
+two sign-off runs overlapped). It rebuilt all five layouts byte for byte against the
+working checkout (final DEFs, first 16 hex digits of SHA-256: slice acead09ad9816676,
+top df494a1558709702 and revision 698b66c438e8d5ec, release 1.1's; the derivative's
+slice a7d77be8bc131493 and top 0ec433f7940ee1f6) and every verdict passed::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: PASS (SIGNOFF PASS hje_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: PASS
+    targets-eco: PASS
+    signoff-hje_4way_slice: PASS (SIGNOFF PASS hje_4way_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults)
+    signoff-hje_4way: PASS (SIGNOFF PASS hje_4way: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults)
+    equiv-top_4way: PASS
+    check-floorplan_4way: PASS
+    reset-check_4way: PASS
+    scan-shift-slice_4way: PASS
+    scan-shift-top_4way: PASS
+    flat-timing_4way: PASS
+    probe-latency_4way: PASS
+    targets_4way: PASS
+
+The record checks of all five levels passed against ``runs/signoff.csv``. The lock was
+not compared, since the clone has no shared lock beside it.

@@ -91,4 +91,8 @@ flat clock skew 61.2 ps of 80).
 Clean checkout
 --------------
 
-CLEAN_CHECKOUT
+``make signoff`` in a fresh clone of e979b1c (111 minutes) rebuilt all five layouts to the
+working checkout's final DEFs, release 1.1's three among them, and gave SIGNOFF PASS for
+``hje_slice`` (28), ``hje`` (29), ``hje_eco`` (30), ``hje_4way_slice`` (27) and
+``hje_4way`` (29), with every own check of the engine, the revision and the derivative
+passing (``make-signoff.rst``, tenth run).

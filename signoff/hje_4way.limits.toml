@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_slice_tuples_per_kcycle"
 min = 1000
+
+# Outline from four derived slices in two columns and rows above the band: 399.50 x 316.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 126430

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline derived for 52% utilization of the core less macros: 195.70 x 114.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 22410

@@ -1,10 +1,35 @@
 Release 1.2: record and release runs
 ====================================
 
-Release 1.2 is release 1.1's engine and ECO revision, unchanged, and the four-way
-derivative. All runs below are whole ``signoff run`` calls in the working checkout, one
-at a time, at ``-j 10`` to ``-j 12``, each into its own default folder
-``build/signoff/NAME``.
+Release 1.2 is the design at commit eeb49a5: release 1.1's engine and ECO revision
+unchanged, and the four-way derivative (later commits change only records and
+documents). It is rebuilt from commit e979b1c by ``git checkout e979b1c`` and ``make
+signoff`` in an empty build folder, which rebuilds all five layouts, release 1.1's three
+among them (section Clean checkout). While it is the current release, its status and
+misses are kept in the README's Status section.
+
+What the release adds
+---------------------
+
+- ``WAYS`` by a define. ``rtl/hje_pkg.sv`` takes ``WAYS`` from ``HJE_WAYS`` (3 by default),
+  which the derivative's design descriptions set to 4 for synthesis, equivalence and the
+  bench. At the default both levels' synthesized netlists equal release 1.1's, and
+  ``make signoff`` rebuilds release 1.1's three final layouts byte for byte. The bench's
+  vectors are generated again at four ways (``tests/cases/ways4/``), and the slice's bench
+  also runs a full burst of 4, 4 and 3 matches (``tests/cases/ways4_burst/``).
+- Plan and review. The specification's Four-way derivative section derives the slice
+  (195.70 x 114.48 um at 52%) and the engine (399.50 x 316.44 um, 1.262). The review of
+  that plan against the requirements found six points (``doc/design_review.rst``, D1 to
+  D6). D1, a throughput loss at a full burst from the room flag, was not reproduced on
+  the RTL (1,000 tuples per 1,000 cycles on that burst). D2 is open (the README's Status
+  section), and the rest are answered in the specification or by ``make way-paths``.
+- Layout. The slice plans 13.9% growth from synthesis to the final stage (11.4% at three
+  ways left the first trial at 53.1%). The band keeps release 1.1's 66.96 um, because
+  sized by area it came to 60.48 um and global route overflowed 54 edges across it (8
+  with the band kept). Trials and figures are in ``derivative-4way.rst``.
+
+All runs below are whole ``signoff run`` calls in the working checkout, one at a time, at
+``-j 10`` to ``-j 12``, each into its own default folder ``build/signoff/NAME``.
 
 Released engine and revision
 ----------------------------
@@ -78,8 +103,8 @@ Both release runs passed the lock and the record (17 and 18 items), and the top'
 runs are in ``release-1.2-excerpts.txt``. The surviving mutant of the slice holds the bucket pointer's reset at 0
 (``rtl/hje_slice.sv`` line 202), as in the engine's slice.
 
-The project's own checks on the same layouts (``make DERIVATIVE=4way ...``): eqcheck of the
-synthesized slice and of the final top EQUIVALENT; ``check-floorplan`` at the final
+The project's own checks on the same layouts (``make DERIVATIVE=4way ...``): equivalence checking
+of the synthesized slice and of the final top EQUIVALENT; ``check-floorplan`` at the final
 stage all rules passed (51.9% within one point, 8 tables in 4 mirrored pairs, channels
 2.16 and 10.80 um, 1.262 wide to high, 33.4% of M7 reserved, pin sides, 21 chains
 covering every scan flop); the reset check 0 errors on three seeds; both scan shifts

@@ -247,6 +247,7 @@ verdicts-levels:
 	$(call judge,scan-shift-slice$(CFG_SUFFIX),$(MAKE) scan-shift-slice SCAN_STAGE=final)
 	$(call judge,scan-shift-top$(CFG_SUFFIX),$(MAKE) scan-shift-top SCAN_STAGE=final)
 	$(call judge,flat-timing$(CFG_SUFFIX),$(MAKE) flat-timing)
+	$(call judge,engine-ir$(CFG_SUFFIX),$(MAKE) engine-ir)
 	$(call judge,probe-latency$(CFG_SUFFIX),$(MAKE) probe-latency)
 	$(call judge,targets$(CFG_SUFFIX),$(MAKE) targets)
 
@@ -255,6 +256,7 @@ verdicts-eco:
 	$(call judge,equiv-eco,$(MAKE) equiv-eco)
 	$(call judge,check-floorplan-eco,$(MAKE) check-floorplan-eco)
 	$(call judge,flat-timing-eco,$(MAKE) flat-timing-eco)
+	$(call judge,engine-ir-eco,$(MAKE) engine-ir-eco)
 	$(call judge,targets-eco,$(MAKE) targets-eco)
 
 # ECO revision: its proof against the RTL, its floorplan and pin targets, and its flat timing,
@@ -435,6 +437,81 @@ flat-timing:
 	  || grep -E '^(\[ERROR|Error)' $(FLAT)/$(mode)_$(corner).log;))
 	python3 scripts/flat_timing.py summary --dir $(FLAT) --slices $(FLAT_SLICES) --inputs $(FLAT_INPUTS) \
 	  --sessions $(foreach corner,$(FLAT_CORNERS),$(addsuffix _$(corner),$(FLAT_MODES)))
+
+# Static drop of the whole engine per rail (the specification's 3%, at the typical corner's
+# 0.70 V): one analysis of the top with each slice's cells, macros and supply wiring in
+# place of the slice instance, fed along the top's M7 supply pins, with each instance at the
+# power that sign-off's power reports of the same layouts give it (four slice copies at the
+# slice's own run) and the specification's macro powers added. The layer and cut
+# resistances are the kit's (its setRC.tcl), as the flow's databases carry them. The final
+# layouts and sign-off folders are read where they lie and are not prerequisites. To see
+# it fail, give it a copy of an input, for example a top DEF without the V6 cuts onto the
+# slices (ENGINE_IR_TOP_DEF=...) or a slice power report with an instance taken out, with
+# ENGINE_IR=build/engine_ir/NAME so that the real summary stays.
+.PHONY: engine-ir engine-ir-eco
+ENGINE_IR ?= $(BUILD)/engine_ir$(CFG_SUFFIX)
+ENGINE_IR_TOP_DEF ?= $(TOP_FINAL).def
+ENGINE_IR_SLICE_DEF ?= $(SLICE_FINAL).def
+ENGINE_IR_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP_CFG)
+ENGINE_IR_SLICE_SIGNOFF ?= $(BUILD)/signoff/$(SLICE_CFG)
+ENGINE_IR_LIMITS ?= signoff/$(SLICE_CFG).limits.toml signoff/$(TOP_CFG).limits.toml
+ENGINE_IR_SUPPLY := 0.70
+ENGINE_IR_LIMIT_PCT := 3
+ENGINE_IR_CUT := u_slice1
+
+engine-ir:
+	@rm -rf $(ENGINE_IR)
+	@mkdir -p $(ENGINE_IR)
+	python3 scripts/engine_ir.py flatten --top-def $(ENGINE_IR_TOP_DEF) --slice-def $(ENGINE_IR_SLICE_DEF) \
+	  --out $(ENGINE_IR)/engine.def
+	python3 scripts/engine_ir.py powers --top-tsv $(ENGINE_IR_TOP_SIGNOFF)/power/instances.tsv \
+	  --slice-tsv $(ENGINE_IR_SLICE_SIGNOFF)/power/instances.tsv --slices-file $(ENGINE_IR)/engine.def.slices \
+	  $(addprefix --limits ,$(ENGINE_IR_LIMITS)) --out $(ENGINE_IR)/powers.tsv
+	python3 scripts/engine_ir.py sources --def $(ENGINE_IR)/engine.def --net VDD --layer M7 \
+	  --volts $(ENGINE_IR_SUPPLY) --out $(ENGINE_IR)/VDD.sources
+	python3 scripts/engine_ir.py sources --def $(ENGINE_IR)/engine.def --net VSS --layer M7 \
+	  --volts 0 --out $(ENGINE_IR)/VSS.sources
+	IR_LEFS='$(CELL_LEFS) $(RAM_LEF) $(REGFILE_LEF)' IR_LIBS=$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+	  IR_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  IR_DEF=$(ENGINE_IR)/engine.def IR_POWERS=$(ENGINE_IR)/powers.tsv IR_NETS='VDD VSS' \
+	  IR_SOURCES_VDD=$(ENGINE_IR)/VDD.sources IR_SOURCES_VSS=$(ENGINE_IR)/VSS.sources \
+	  IR_SUPPLY=$(ENGINE_IR_SUPPLY) IR_OUT=$(ENGINE_IR) \
+	  $(PNR_RUN) -log $(ENGINE_IR)/analysis.log scripts/engine_ir.tcl > /dev/null \
+	  || { grep -E '^(\[ERROR|Error)' $(ENGINE_IR)/analysis.log; exit 1; }
+	python3 scripts/engine_ir.py summary --def $(ENGINE_IR)/engine.def --slices-file $(ENGINE_IR)/engine.def.slices \
+	  --rail VDD:power:$(ENGINE_IR)/VDD.voltage.csv --rail VSS:ground:$(ENGINE_IR)/VSS.voltage.csv \
+	  --supply $(ENGINE_IR_SUPPLY) --limit-pct $(ENGINE_IR_LIMIT_PCT) --cut $(ENGINE_IR_CUT) \
+	  --map $(ENGINE_IR)/drop_map.png --lef $(RAM_LEF) $(REGFILE_LEF) --out $(ENGINE_IR)/summary.txt
+
+# The same analysis of the slice alone, fed along its M6 pins, where sign-off's own IR check
+# sees the same thing: the method's check against sign-off's figures (runs/engine-drop.rst)
+.PHONY: engine-ir-slice
+engine-ir-slice:
+	@rm -rf $(ENGINE_IR)_slice
+	@mkdir -p $(ENGINE_IR)_slice
+	@: > $(ENGINE_IR)_slice/none.slices
+	python3 scripts/engine_ir.py powers --top-tsv $(ENGINE_IR_SLICE_SIGNOFF)/power/instances.tsv \
+	  --slices-file $(ENGINE_IR)_slice/none.slices --limits signoff/$(SLICE_CFG).limits.toml \
+	  --out $(ENGINE_IR)_slice/powers.tsv
+	python3 scripts/engine_ir.py sources --def $(ENGINE_IR_SLICE_DEF) --net VDD --layer M6 \
+	  --volts $(ENGINE_IR_SUPPLY) --out $(ENGINE_IR)_slice/VDD.sources
+	python3 scripts/engine_ir.py sources --def $(ENGINE_IR_SLICE_DEF) --net VSS --layer M6 \
+	  --volts 0 --out $(ENGINE_IR)_slice/VSS.sources
+	IR_LEFS='$(CELL_LEFS) $(RAM_LEF) $(REGFILE_LEF)' IR_LIBS=$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+	  IR_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  IR_DEF=$(ENGINE_IR_SLICE_DEF) IR_POWERS=$(ENGINE_IR)_slice/powers.tsv IR_NETS='VDD VSS' \
+	  IR_SOURCES_VDD=$(ENGINE_IR)_slice/VDD.sources IR_SOURCES_VSS=$(ENGINE_IR)_slice/VSS.sources \
+	  IR_SUPPLY=$(ENGINE_IR_SUPPLY) IR_OUT=$(ENGINE_IR)_slice \
+	  $(PNR_RUN) -log $(ENGINE_IR)_slice/analysis.log scripts/engine_ir.tcl > /dev/null \
+	  || { grep -E '^(\[ERROR|Error)' $(ENGINE_IR)_slice/analysis.log; exit 1; }
+	python3 scripts/engine_ir.py summary --def $(ENGINE_IR_SLICE_DEF) \
+	  --rail VDD:power:$(ENGINE_IR)_slice/VDD.voltage.csv --rail VSS:ground:$(ENGINE_IR)_slice/VSS.voltage.csv \
+	  --supply $(ENGINE_IR_SUPPLY) --limit-pct 2 --map $(ENGINE_IR)_slice/drop_map.png --lef $(RAM_LEF) \
+	  --out $(ENGINE_IR)_slice/summary.txt
+
+engine-ir-eco:
+	$(MAKE) engine-ir ENGINE_IR=$(BUILD)/engine_ir_eco ENGINE_IR_TOP_DEF=$(ECO_FINAL).def \
+	  ENGINE_IR_TOP_SIGNOFF=$(BUILD)/signoff/hje_eco ENGINE_IR_LIMITS='signoff/hje_slice.limits.toml signoff/hje_eco.limits.toml'
 
 # Engine targets that sign-off does not measure. The sign-off folders, final layouts and
 # flat-timing summary are read where they lie and are not prerequisites, so that this

@@ -67,6 +67,8 @@ set strap_pitch 5.4
 set m5_strap_pitch 2.7
 set m7_strap_width 0.544
 set m7_strap_spacing 0.4
+# One pair in the revision's column over the east slices, added after the routed repair
+set late_straps_script flow/hje/column_straps.tcl
 
 # Placement
 set place_density 0.60

@@ -1,6 +1,12 @@
 # Final database, and timing on extracted parasitics
 
 open_stage eco
+
+# A level whose grid gains straps as metal only after the routed repair names their script
+if {[info exists late_straps_script]} {
+  source $late_straps_script
+}
+
 read_libraries {ss ff}
 set ::clock_tree_built 1
 read_constraints

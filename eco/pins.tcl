@@ -53,8 +53,34 @@ if {$opened != 1} {
 # can only continue on M7 on the same track. A net on a track over a strap could then never
 # reach M7. The straps' tops are cut back to just above the highest M6 straps that they
 # feed, with their cuts onto M6, so that the nets can step onto their tracks in the rows
-# below the slices.
+# below the slices. The pair that the base's grid runs on through the slices in the column
+# (flow/hje/pdn.tcl) stays whole, with its cuts and pins, and its tracks are not free.
 set band_top [tcl::mathfunc::min {*}[lmap slice [instances_of $slice_master] {[$slice getBBox] yMin}]]
+set kept_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box xMin] >= $column_left
+          && [$box yMax] > $band_top} {
+        lappend kept_straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set kept_straps [lsort -unique $kept_straps]
+if {[llength $kept_straps] != 2} {
+  error "expected the column's two M7 straps over the slices, found [llength $kept_straps]: $kept_straps"
+}
+proc in_kept_strap {box} {
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach strap $::kept_straps {
+    if {$centre >= [lindex $strap 0] && $centre <= [lindex $strap 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+puts "kept column straps: [lmap strap $kept_straps {format %.3f-%.3f [expr {[lindex $strap 0] / 1000.0}] [expr {[lindex $strap 1] / 1000.0}]}]"
 set m6 [[ord::get_db_tech] findLayer M6]
 set m6_top 0
 foreach net {VDD VSS} {
@@ -74,7 +100,8 @@ foreach net {VDD VSS} {
     set straps {}
     set vias {}
     foreach box [$swire getWires] {
-      if {[$box xMin] < $column_left || [$box yMax] <= $strap_cut || [$box yMin] >= $band_top} {
+      if {[$box xMin] < $column_left || [$box yMax] <= $strap_cut || [$box yMin] >= $band_top
+          || [in_kept_strap $box]} {
         continue
       }
       if {[$box isVia]} {
@@ -116,7 +143,7 @@ foreach net {VDD VSS} {
     foreach box [$bpin getBoxes] {
       set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if {[$box getTechLayer] eq $m7 && [$box xMin] >= $column_left && [$box yMax] > $strap_cut
-          && [$box yMin] < $band_top} {
+          && [$box yMin] < $band_top && ![in_kept_strap $box]} {
         lset shape 4 $strap_cut
         set touched 1
         incr cut_pins
@@ -153,12 +180,24 @@ set spacing [$m7 getSpacing]
 set period [expr {$m7_reservation_period * $pitch}]
 set reserved [expr {$m7_reserved_tracks * $pitch}]
 set track_offset [expr {round(0.016 * $dbu)}]
+set spread_tracks {}
 set free_tracks {}
 for {set x [expr {$track_offset + $pitch * int(ceil(double($column_left) / $pitch))}]} \
     {$x + $half_width + $spacing <= $die_right} {incr x $pitch} {
   set stripe_left [expr {($x / $period) * $period}]
-  if {$x - $half_width - $spacing >= $stripe_left + $reserved + $pitch
-      && $x + $half_width + $spacing <= $stripe_left + $period - $pitch} {
+  if {$x - $half_width - $spacing < $stripe_left + $reserved + $pitch
+      || $x + $half_width + $spacing > $stripe_left + $period - $pitch} {
+    continue
+  }
+  lappend spread_tracks $x
+  set clear 1
+  foreach strap $kept_straps {
+    if {$x + $half_width + $spacing > [lindex $strap 0] - $pitch
+        && $x - $half_width - $spacing < [lindex $strap 1] + $pitch} {
+      set clear 0
+    }
+  }
+  if {$clear} {
     lappend free_tracks $x
   }
 }
@@ -186,7 +225,7 @@ set lane_tracks [expr {2 * $ready_lane_tracks * [llength $inputs]}]
 if {[llength $order] + $lane_tracks + $west_margin_tracks > [llength $free_tracks]} {
   error "[llength $order] result pins, $lane_tracks lane tracks and $west_margin_tracks west tracks for [llength $free_tracks] free M7 tracks"
 }
-puts "[llength $order] result pins on [llength $free_tracks] free M7 tracks, $lane_tracks kept empty beside tready, $west_margin_tracks at the column's west edge"
+puts "[llength $order] result pins on [llength $free_tracks] free M7 tracks ([llength $spread_tracks] without the column's straps), $lane_tracks kept empty beside tready, $west_margin_tracks at the column's west edge"
 
 # The pins start west_margin_tracks free tracks east of the column's west edge (eco/setup.tcl)
 set step [expr {double([llength $free_tracks] - $lane_tracks - $west_margin_tracks) / [llength $order]}]

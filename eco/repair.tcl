@@ -283,14 +283,12 @@ dict for {source_id members} $sources {
     continue
   }
   set source [odb::dbNet_getNet $block $source_id]
-  # The shared net's driver now drives the long wire to the foot buffer: one size up
-  set driver [[net_driver $source] getInst]
-  lappend group_drivers $driver
-  if {[regexp {^([A-Za-z0-9]+)(_ASAP7_.*)$} [[$driver getMaster] getName] -> size flavor]
-      && [dict exists $stronger $size]} {
-    $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $size]$flavor]
-    incr resized
-  }
+  # The long wire to the foot buffer gets a buffer of its own beside the shared net's
+  # driver, whose other loads then see none of it. With the driver one size up instead,
+  # that wire (14.8 fF against 3.6 fF) took tvalid's own output 43 ps later, and the
+  # routed repair did not always put the buffer in.
+  set source_driver [[net_driver $source] getInst]
+  lappend group_drivers $source_driver
   # The old copies go, wires and all
   set ports {}
   foreach member $members {
@@ -325,8 +323,10 @@ dict for {source_id members} $sources {
   set ports [lsort -integer -index 0 $ports]
   set group_x [expr {([lindex $ports 0 0] + [lindex $ports end 0]) / 2}]
   drop_wire $source
+  set feed [odb::dbNet_create $block eco_result_feed_${groups}_net]
+  new_buffer eco_result_feed_$groups $strong_buffer $source $feed [$source_driver getLocation]
   set riser [odb::dbNet_create $block eco_result_riser_${groups}_net]
-  new_buffer eco_result_foot_$groups $strong_buffer $source $riser [list $group_x $foot_y]
+  new_buffer eco_result_foot_$groups $strong_buffer $feed $riser [list $group_x $foot_y]
   lappend wide_nets $riser
   lappend lane_nets $riser
   set fans [expr {([llength $ports] + $fan_size - 1) / $fan_size}]

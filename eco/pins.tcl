@@ -67,7 +67,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-set kept_straps [lsort -unique $kept_straps]
+set kept_straps [lsort -integer -index 0 -unique $kept_straps]
 if {[llength $kept_straps] != 2} {
   error "expected the column's two M7 straps over the slices, found [llength $kept_straps]: $kept_straps"
 }
@@ -179,6 +179,10 @@ set half_width [expr {[$m7 getWidth] / 2}]
 set spacing [$m7 getSpacing]
 set period [expr {$m7_reservation_period * $pitch}]
 set reserved [expr {$m7_reserved_tracks * $pitch}]
+# The tracks between the pair's two straps stay empty too, where a result pin would sit
+# between a VSS and a VDD pin
+set pair_left [lindex $kept_straps 0 0]
+set pair_right [lindex $kept_straps end 1]
 set track_offset [expr {round(0.016 * $dbu)}]
 set spread_tracks {}
 set free_tracks {}
@@ -190,13 +194,8 @@ for {set x [expr {$track_offset + $pitch * int(ceil(double($column_left) / $pitc
     continue
   }
   lappend spread_tracks $x
-  set clear 1
-  foreach strap $kept_straps {
-    if {$x + $half_width + $spacing > [lindex $strap 0] - $pitch
-        && $x - $half_width - $spacing < [lindex $strap 1] + $pitch} {
-      set clear 0
-    }
-  }
+  set clear [expr {$x + $half_width + $spacing <= $pair_left - $pitch
+                   || $x - $half_width - $spacing >= $pair_right + $pitch}]
   if {$clear} {
     lappend free_tracks $x
   }

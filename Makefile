@@ -513,6 +513,16 @@ engine-ir-eco:
 	$(MAKE) engine-ir ENGINE_IR=$(BUILD)/engine_ir_eco ENGINE_IR_TOP_DEF=$(ECO_FINAL).def \
 	  ENGINE_IR_TOP_SIGNOFF=$(BUILD)/signoff/hje_eco ENGINE_IR_LIMITS='signoff/hje_slice.limits.toml signoff/hje_eco.limits.toml'
 
+# The base top's final layout against an earlier release's, whose final hje.def and hje.v
+# lie in BASE_REF (for example a clean checkout's build/hje/final): outline, rows,
+# placement, blockages, signal wiring and netlist must be the same. Supply wiring and pins
+# may differ.
+.PHONY: compare-base
+compare-base:
+	@test -n "$(BASE_REF)" || { echo "compare-base: give BASE_REF"; exit 1; }
+	python3 scripts/compare_layouts.py --def $(BASE_REF)/hje.def $(TOP_FINAL).def \
+	  --netlist $(BASE_REF)/hje.v $(TOP_FINAL).v --same DIEAREA ROWS COMPONENTS BLOCKAGES NETS netlist
+
 # Engine targets that sign-off does not measure. The sign-off folders, final layouts and
 # flat-timing summary are read where they lie and are not prerequisites, so that this
 # target never starts a layout or sign-off run.

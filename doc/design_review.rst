@@ -270,7 +270,7 @@ names the run that shows the outcome.
      - ``workload`` with ``+cases=tests/cases/ways4_burst`` in both derivative
        levels' bench runs
    * - D2
-     - serious, open
+     - serious, fixed in release 1.3
      - The kept east M7 column carries no supply straps over the slices, so the
        east 50 um of ``u_slice1`` and ``u_slice3`` (the whole of table pair 3)
        is fed only along the slices' own M6 pins from the west. The slice's 2%
@@ -278,11 +278,14 @@ names the run that shows the outcome.
        slice's current at its pin midline, so neither analysis sees that drop.
        By the plan's 3.6 mV per um it may reach about 24 mV at the slice's east
        edge. Release 1.1 has the same strip.
-     - Not fixed in this release, because the column is kept for the revision's
-       routes. A flat static analysis of the engine, or the top's analysis with
-       each slice's current placed by position, would measure it. Listed as open
-       in the README for both the engine and the derivative.
-     - none yet
+     - Left open in release 1.2. Release 1.3 measured it with an analysis of the
+       whole engine: 27.2 mV (VDD) and 27.6 mV (VSS) in ``hje`` and ``hje_eco``, and
+       30.8 and 32.0 mV in ``hje_4way``, all over the 21 mV. One regular M7 pair now
+       runs through the column over the slices (review of the column straps, below),
+       and the drop reads 4.6 and 4.5 mV in ``hje`` and 6.9 and 6.5 mV in
+       ``hje_4way``.
+     - ``make engine-ir`` in ``make signoff``; ``runs/engine-drop.rst``,
+       ``runs/column-straps.rst``
    * - D3
      - moderate
      - The power section kept the three-way figures (49 mW and 3.6 mV per um). Two
@@ -318,3 +321,155 @@ names the run that shows the outcome.
        repair (release 1.1: +81.1 ps), +60.7 ps at global route and +98.1 ps at the
        final stage; through the compares +65.4, +87.6 and +94.5 ps.
      - ``make DERIVATIVE=4way way-paths``
+
+Review of the column straps
+===========================
+
+Release 1.3 adds a supply strap pair through the revision's M7 column over the east
+slices, a project check of the engine-wide drop, and the revision's changes around the
+pair (specification sections Power grid, Engine-wide drop, ECO revision and Four-way
+derivative, Power and IR drop; integration notes, Power). The changed sections were
+reviewed against the requirements alone, with the kit's sheet and cut resistances, apart
+from the work on the change. The review worked the column's current, its
+tracks and the revision's timing through. Thirteen findings came out. The last column
+names the run that shows the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - With the pair in the grid from the start the routed repair resized two cells
+       of the base, so the pair's coupling matters to the repair. Added after the
+       repair, it still reaches sign-off's extraction, and no slack with the pair was
+       given for the paths through those cells. The views must also be written after
+       the pair goes in.
+     - The pair goes in at the start of the final stage, before the database, DEF,
+       SPEF and every view are written, so sign-off and the chip's views see it. The
+       paths through ``hold6936`` and ``input4846`` (``s_axis_r_tdata[126]`` into
+       ``u_ingest_r``) read +214.2 ps setup at SS and +41.8 ps hold at FF on the final
+       layout with the pair, so the repair's resizing was not needed for timing.
+       The base's whole sign-off with the pair: SETUP_HJE.
+     - sign-off ``slack`` of ``hje``; ``runs/column-straps.rst``
+   * - R2
+     - moderate
+     - No release 1.3 figures for the revision's routing, its ``m_axis_res_tready``
+       path or its outputs, while the spare tracks fall from 53 to 29 and routes had
+       shorted at 19. Six counted tracks lie between the pair's straps or in slivers
+       beside them.
+     - The tracks between the pair's two straps are now left empty as well (the
+       first trial had put two result pins there), so the revision has 492 tracks and
+       26 to spare. Its routing is clean. ECO_FIGURES
+     - sign-off ``routing`` and ``slack`` of ``hje_eco``; ``make flat-timing-eco``
+   * - R3
+     - moderate
+     - The engine-wide figures do not name their layout, and in the revision some 400
+       channel repeaters sit under the column.
+     - Each figure now names its layout. ECO_IR
+     - ``make engine-ir-eco``; sign-off ``ir`` of ``hje_eco``
+   * - R4
+     - moderate
+     - The check's "safe side" rests on a slice alone. Over the engine it reads below
+       sign-off's two levels added (4.6 mV against 3.0 + 5.2 mV), and the pins' own
+       resistance (0.069 ohm per um for 19 M6 pins) implies a larger drop than the
+       figures show.
+     - The claim is now limited to the slice alone, and the specification says why
+       the engine-wide figure lies below the sum: sign-off's top draws a slice's
+       whole current at its pin midline, and in the flat analysis the slice's M1 and
+       M2 rails (about 390 of each rail, 0.018 um wide) carry part of the current
+       beside the M6 pins, about as much again as the pins. The check's resistances
+       are those of the kit's RC settings (M6 0.380 ohm a square, V6 8.2 ohm a cut),
+       given in the run record.
+     - ``make engine-ir-slice``; ``runs/engine-drop.rst``
+   * - R5
+     - moderate
+     - The drop along a slice's own pins falls in neither sign-off share, and only the
+       total is checked. The sections did not say that the check runs in ``make
+       signoff``.
+     - The requirements set 3% per rail for the engine; the split is the plan's, for
+       sign-off's two analyses. The check judges the total and now runs for the three
+       tops in ``make signoff``. Even charged wholly to the top's 1%, ``hje``'s 4.6 mV
+       would pass with 2.4 mV to spare, and ``hje_4way``'s 6.9 mV with 0.1 mV.
+     - ``make signoff`` (``engine-ir``, ``engine-ir-eco``, ``engine-ir_4way``)
+   * - R6
+     - minor
+     - The check's corner and the estimates in its figures were not stated.
+     - The specification now says that it runs at the typical corner and the
+       workload's activity, as sign-off's power and IR checks do, and that its figures
+       are estimates, like sign-off's, since the macros' power rests on their views
+       and the added power. No FF run was made.
+     - specification, Engine-wide drop
+   * - R7
+     - minor
+     - The two-thirds rule assumes an even load, and the measured alternatives do not
+       fit it: one period west read 8.0/8.6 mV against 5.1/5.2 mV one period east.
+       The rule's reference point was not given, and the derivative was run at one
+       place only.
+     - The load is east-heavy: the last table pair (12.8 mW with the added power)
+       sits in the eastern span, so a pair further west leaves it on a span fed from
+       one end. The rule measures from the pair's centre line, and the specification
+       gives it as a starting point that the analysis confirms. The derivative was
+       run one period either side: 373.288 um read 6.07/6.62 mV and 385.576 um
+       7.86/7.63 mV against the rule's 6.88/6.47 mV, so the rule's pick is 0.26 mV
+       worse on its worst rail than the pair to the west, which was not taken.
+     - ``runs/column-straps.rst``
+   * - R8
+     - minor
+     - 3.6 mV per um along the pins can't be reproduced from the kit: 19 M6 pins of
+       0.288 um carrying 70 mA give 4.9 mV per um.
+     - The figure was read off sign-off's top analysis of release 1.0 (drop against
+       the strap's distance from the pin midline), not derived. The M1 and M2 rails
+       share the current, as under R4. The straps within a micron of the midline are
+       unchanged.
+     - ``runs/top-grid.rst``
+   * - R9
+     - minor
+     - ``m_axis_res_tready``'s lane could reach a reserved stripe, where the chip's
+       wires would run two to four tracks from it.
+     - ``tready``'s pin stays at x = 305.488 um, as in releases 1.1 and 1.2. The
+       nearest stripe ends at 305.152 um, five tracks west, so the lane of four
+       tracks stays clear of it.
+     - revision's pin table (``make handoff``)
+   * - R10
+     - minor
+     - The free-track counts did not follow from the rule as written, "two pairs would
+       have left 3 to spare" should be 5, and the derivative's count had no width.
+     - The specification now states the rule as the script applies it (a track's wire
+       and spacing keep one more track clear of every stripe and strap, and of the
+       gap between the pair's straps), which gives 519 and 492 for both the column
+       of ``hje`` (302.352 to 356.496 um) and that of ``hje_4way`` (345.360 to
+       399.504 um). With the gap left empty, a second pair would take 27 tracks, more
+       than the 26 to spare. The risers' lanes are blockages that the revision's
+       repair puts beside its own risers and removes again, so they take no track
+       from the count.
+     - specification, Power grid; ``runs/column-straps.rst``
+   * - R11
+     - minor
+     - The new buffer for the fanned groups was not described: what it drives, and
+       which path lost 43 ps.
+     - The buffer drives only the wire to the group's foot buffer, which drives the
+       riser up the column to the fan buffers and their per-port channel buffers, one
+       driver for each port as before. The path that lost 43 ps is
+       ``m_axis_res_tvalid``'s own, from its register through the group's source net.
+     - specification, ECO revision
+   * - R12
+     - minor
+     - The integration notes did not say that the revision's north pins move in
+       release 1.3.
+     - They now say it: 417 of the 434 pins lie up to 2.3 um from their release 1.2
+       places, within the same span.
+     - integration notes, pins
+   * - R13
+     - minor
+     - Stale release 1.1 figures in the integration notes' power paragraph, rounding,
+       and the straps' extent given loosely.
+     - Corrected: the figures are release 1.3's, percentages are given from the
+       unrounded drops (4.57 mV is 0.65%), and the straps run from 2.151 um above the
+       south edge to 2.151 um below the north edge.
+     - integration notes, Power

@@ -110,14 +110,17 @@ serve both revisions.
 In the ECO revision the north pins follow ``eco/north_pins.txt`` from west to
 east: ``tvalid``, ``tready``, then each record's 24 ``tkeep`` bits just west of
 its 192 data bits (record 0 in ``tdata[191:0]``, then record 1). Each pin is a
-0.032 um wide M7 shape on one track of the column, on 434 of its 519 tracks
-(461 in release 1.0) that are clear of the reservation and not next to a
-reserved stripe, from the 25th of them on (release 1.1 leaves the first 24 empty), so the
+0.032 um wide M7 shape on one track of the column, on 434 of its 492 tracks
+(519 in releases 1.1 and 1.2, 461 in release 1.0) that are clear of the reservation
+and of the column's strap pair and not next to either, from the 25th of them on
+(release 1.1 leaves the first 24 empty), so the
 chip reaches them on M7 from the north or through M8. The four tracks on each
 side of ``tready`` stay empty, since its wire runs alone down the column in
 that lane, and the chip should keep its own wires off them near the pin too. The revision's pin table
 lists the 434 pins that moved with their old and new places
-(``scripts/pin_order.py --base``).
+(``scripts/pin_order.py --base``). In release 1.3 the pins still span x = 304.0 to
+356.2 um, but 417 of them lie up to 2.3 um from their release 1.2 places, since the
+column's strap pair takes tracks from their middle (Power).
 
 Clocks and resets
 =================
@@ -171,19 +174,47 @@ The supply pins (``VDD``, ``VSS``) are on M7. They are straps 0.544 um wide
 in pairs, one pair every 6.144 um across the whole engine, with three more
 straps over the slices, all in the part of the M7 pattern that the
 reservation leaves free. Above the band the straps stop short of the ECO's
-M7 column on the east side. In the ECO revision the straps in the band under
-that column also end lower, at 68.2 um from the south edge, so that the
-result routes can reach their M7 tracks below the slices.
+M7 column on the east side, except one pair that runs the full height through
+the column to feed the east slices under it (release 1.3). In the ECO revision
+the other straps in the band under that column end lower, at 68.2 um from the
+south edge, so that the result routes can reach their M7 tracks below the
+slices.
+
+.. list-table:: Supply straps in the column, x of the centre line from the west edge
+   :header-rows: 1
+
+   * - Layout
+     - VSS
+     - VDD
+     - Free M7 tracks left in the column
+   * - ``hje``, ``hje_eco``
+     - 336.424 um
+     - 337.368 um
+     - 492 of 519 (the pair takes 27 with the tracks beside and between its
+       straps); the revision's 434 result pins use them
+   * - ``hje_4way``
+     - 379.432 um
+     - 380.376 um
+     - 492 of 519
+
+Both straps are 0.544 um wide and run from 2.151 um above the south edge to
+2.151 um below the north edge, with supply pins over their whole length. The
+chip should connect them from M8 like the other pairs, and keep its own M7
+wires off the column's free tracks in the ECO revision as before.
 
 Static IR drop is held within 3% per rail inside the block, measured from its
 M7 pins. The drops of the two levels add, so the 3% is split into 2% inside a
 slice and 1% in the top (14 mV and 7 mV at 0.70 V). Whatever the chip's own
-grid drops before the M7 pins comes on top of that. The analysis counts
+grid drops before the M7 pins comes on top of that. The project's analysis of
+the whole engine, slices and top together, reads 4.6 mV on VDD and 4.5 mV on VSS
+(0.65%) in release 1.3, and 6.9 and 6.5 mV (0.98%) in the derivative. Before the
+column's strap pair it read up to 27.6 mV (3.9%) under the column in releases 1.1
+and 1.2. The analysis counts
 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeregfile_64x64``
 on top of their views' power, plus the logic at the activity of the sustained
-workload. The engine then draws 331.7 mW at the typical corner in release 1.1
-(331.2 mW in release 1.0), and the top's worst drop is 0.74% (5.2 mV; release 1.0:
-0.59%, 4.2 mV).
+workload. The engine then draws 331.7 mW at the typical corner (331.2 mW in
+release 1.0), and sign-off puts the top's worst drop at 0.74% (5.2 mV) and the
+slice's at 0.43% (3.0 mV).
 
 Routing over the block
 ======================

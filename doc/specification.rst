@@ -903,19 +903,25 @@ tap.
 The ECO runs in three steps on the base's final top (``eco/``). The first
 opens the column's M7 blockage, puts the 434 result pins on M7 at the north
 edge in the order of ``eco/north_pins.txt``, spread over the column's free
-tracks (519, leaving empty the track beside each reserved stripe, the first 24 at
-the column's west edge, and four on each side of ``m_axis_res_tready``), and
-reroutes their nets. The band's M7
+tracks (492, leaving empty the track beside each reserved stripe, the tracks
+beside and between the column's strap pair, the first 24 at the column's west
+edge, and four on each side of ``m_axis_res_tready``), and reroutes their
+nets. The band's M7
 supply straps in the column reach up to the slices' edge, and above that edge
 a net can only continue on its own M7 track, so the step cuts those straps,
 their vias and the supply pins on them back to just above the highest M6
-straps that they feed. The second step moves the cells that the base placed
+straps that they feed. The pair that runs on through the slices (Power grid)
+stays whole. The second step moves the cells that the base placed
 beside the east-edge pins back beside their drivers, one size up, and the
 inverters that it left there beside their output registers. It gives each
 output a strong SLVT buffer in the band and a repeater in the channel between
 the slice rows. Outputs that carry one value (tvalid with ``tkeep[23:0]``, and
 ``tkeep[47:24]``) are fanned out in the channel instead, over one wire up the
-column for each group. ``m_axis_res_tready`` gets a buffer at its pin, a
+column for each group. A buffer beside the group's source net drives only the
+wire to the group's foot buffer, so that the source's other loads don't see
+that wire. The tvalid group's source net also carries ``m_axis_res_tvalid``'s
+own path to its pin, and with the wire hung on it that path arrived 43 ps later
+in release 1.3's first trial (runs record Column straps). ``m_axis_res_tready`` gets a buffer at its pin, a
 repeater in the channel and one at the foot of its track, which drives the loads of
 the base's input buffer itself; that buffer, the base's hold delay cells at the input
 and the base's hold cells between tready and the registers and clock gates it reaches
@@ -976,6 +982,43 @@ the slices' pin midline where the regular pattern leaves none: a pair over the
 west column and a VDD strap over the east. The queue macros' M5 straps are
 0.408 um wide, for seven-cut vias onto their thin M4 stripes.
 
+The revision's column (ECO revision) is an M7 blockage from the top of the band
+to the north edge, so the regular pairs stop at the band there, and the east
+50 um of ``u_slice1`` and ``u_slice3`` (their last table pair) lie under no
+strap. Their M6 pins would carry that strip's current from the last strap
+west of the column, 300.504 um from the west edge. One regular pair therefore
+runs on up through the column: the one whose centre line lies nearest the
+point two thirds of the way from that strap to the east end of the slices' M6
+pins (351.216 um). A strip fed at both ends drops a quarter as much as one fed
+at one end, so with an even load the western span (fed at both ends) and the
+eastern one (fed from the pair alone) drop about alike. The pair is VSS at
+336.424 um and VDD at 337.368 um, 0.544 um wide and 0.4 um apart like every
+pair, with a cut array on each M6 pin and strap of its rail that it crosses,
+and its supply pins run its whole length. It goes into the grid after the
+routed repair, as metal only (``flow/hje/column_straps.tcl``), because the
+base is frozen for the revision: with the pair in the grid from the start,
+the routed repair saw its coupling and resized two hold cells of the base.
+Over the slices it lies where the column's blockage keeps the top's signals
+out, so the base's netlist, placement, clock tree and signal wiring stay those
+of release 1.2, and sign-off times the base with the pair in place.
+
+The load is not even: the last table pair, which draws 12.8 mW (6.4 mW a
+table with the added 3.0 mW), sits in the eastern span. An engine-wide analysis (Engine-wide drop, below)
+put release 1.2's worst drop at 27.2 mV on VDD and 27.6 mV on VSS (3.9%), in
+``u_slice3``'s easternmost table. With the pair it reads 4.6 mV and 4.5 mV
+(0.65%), and the worst point moves to a clock buffer in the western span.
+The pair one period east (342.568 um) read 5.1 and 5.2 mV, and one period west
+(330.280 um) 8.0 and 8.6 mV, since that leaves the last tables on a span fed
+from one end (runs record Column straps). One pair is what the drop calls for.
+
+A track of the column is free for the revision's routes if its wire and
+spacing keep one more track clear of every reserved stripe, of each strap of
+the pair, and of the gap between the two straps. The pair then takes 27 of
+the column's 519 free tracks, which leaves 492: the 434 result routes, the
+eight tracks of ``m_axis_res_tready``'s lane, the 24 left empty at the
+column's west edge, and 26 to spare. A second pair would take 27 more, one
+more than those 26, so it would need a wider column.
+
 The static drop limit is 3% per rail for the engine. Because the drops of the
 two levels add, it is split into 2% inside a slice, measured from the slice's
 M6 pins, and 1% in the top. At the typical corner's 0.70 V that is 14 mV and
@@ -984,6 +1027,34 @@ each ``fakeregfile_64x64`` to what their views give at the workload run's
 activity, which is also where the logic's share comes from. A queue register
 file then draws 7.6 mW at the typical corner and a slice 49 mW in all, as its
 own run measures.
+
+Engine-wide drop
+----------------
+
+Sign-off analyses each level alone: a slice fed over its M6 pins as ideal
+sources, and the top with each slice's current drawn at the middle of its
+pins. Neither sees how a slice's current reaches the top's M7 straps along the
+slice's own pins, so the project's own check (``make engine-ir``) analyses the
+whole engine against the full 3% once more. It replaces each slice instance
+by the slice's placed cells, macros and supply wiring, feeds the grid along
+the top's M7 supply pins, and gives each instance the power that sign-off's
+power reports of the same layouts give it, with the macros' added power
+above. The four slices all take the slice's own run, as sign-off's top
+analysis does. The layer and cut resistances are the kit's, as the flow's
+databases carry them. The check runs for the three tops in ``make signoff``,
+against the 3% per rail as a whole, since the drop along a slice's own pins
+belongs to neither sign-off share.
+
+On a slice alone the check reads 3.6 mV where sign-off reads 3.0 mV, 20% more
+for the same grid. Over the engine it reads less than sign-off's two levels
+added (4.6 mV against 3.0 mV in the slice and 5.2 mV in the top), because the
+top's analysis draws each slice's whole current at the middle of its pins,
+while here the current spreads over the slice's M5 straps and rails as well as
+its M6 pins. Its figures are estimates in the same way as sign-off's: the
+macros' power comes from their abstract views with the added power above, and
+each macro draws at its supply pins. The check runs at the typical corner and
+the workload's activity alone, and leaves out the chip's grid above M7 and any
+change of activity over time.
 
 Sizes and margins
 =================
@@ -1424,10 +1495,11 @@ was too few for the lanes that the ECO keeps beside tready's and the risers' lon
 runs (runs record Scan chain hold, builds C to G), so the column is now 54.144 um
 wide, two reservation periods more, and leaves 519 tracks free. It grows to the
 west, over 6.144 um more of ``u_slice1`` and ``u_slice3``. The grid generator
-keeps the supply straps out of the column's blockage, so above the band all those
-tracks stay free, and the east part of the east slices gets its supply from the
-straps to the west. In the band the straps do run through the column, up to the
-slices' edge, and the ECO cuts them back (ECO revision).
+keeps the supply straps out of the column's blockage, so above the band the
+column holds only the one strap pair that release 1.3 adds for the east slices'
+supply, and 492 tracks stay free (Power grid). In the band the straps do run
+through the column, up to the slices' edge, and the ECO cuts them back, all but
+that pair (ECO revision).
 
 Timing budgets
 --------------
@@ -1663,6 +1735,9 @@ puts a strap of each rail within a micron of every slice's pin midline, which
 The derivative's sign-off runs measure at the workload: a slice draws 63.0 mW at TT
 (51.0 mW of it in its tables; 49.3 mW at three ways) and drops 3.9 mV (0.55%) on VDD
 and 3.3 mV (0.47%) on VSS, and the engine draws 387.0 mW and its top drops 5.4 mV
-(0.77%) on VDD beside ``u_slice1`` and 3.9 mV (0.56%) on VSS. Neither analysis sees the
-drop along the M6 pins of the east slices' strip under the kept M7 column, which has no
-strap of its own (*Callicarpa-HJE design review*, D2); it stays open.
+(0.77%) on VDD beside ``u_slice1`` and 3.9 mV (0.56%) on VSS. The column's strap pair follows the
+same rule as the base's (Power grid): the last strap west of the column stands at
+343.512 um and the slices' M6 pins end at 393.552 um, so the pair is VSS at 379.432 um
+and VDD at 380.376 um. The engine-wide analysis put release 1.2's derivative at 30.8 mV
+on VDD and 32.0 mV on VSS (4.6%) in ``u_slice1``'s easternmost table, and reads 6.9 mV
+and 6.5 mV (0.98%) with the pair.

@@ -570,3 +570,85 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 6 (base), 52 and 8 (derivative), closed by detailed routing
      - 0
      - 18,472 and 106,649; 22,403 and 126,418
+   * - Engine-wide drop of release 1.2's three tops (``engine-drop.rst``)
+     - hje, hje_eco, hje_4way
+     - final (analysis only)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - drop 27.2 / 27.6 mV (hje, hje_eco), 30.8 / 32.0 mV (hje_4way), over 21 mV
+   * - Column pair drawn into release 1.2's top at three places (``column-straps.rst``)
+     - hje, hje_4way
+     - final (analysis only)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - worst rail, hje: 8.6 / 4.6 / 5.2 mV at 330.3 / 336.4 / 342.6 um; hje_4way: 6.6 / 6.9 / 7.9 mV at 373.3 / 379.4 / 385.6 um
+   * - Column pair in the grid from the start, trial A (``column-straps.rst``)
+     - hje
+     - final; base netlist changed (2 cells resized by the routed repair)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 106,649
+   * - Column pair as metal only after the repair, trial B (``column-straps.rst``)
+     - hje, hje_4way
+     - final; netlist, placement and wiring equal to release 1.2's
+     - +31.4 (hje), +38.7 (hje_4way), flow's own
+     - 0
+     - +10.3, +9.8
+     - as release 1.2
+     - 0
+     - 106,649; 126,418
+   * - Revision on the new base, pins spread over 495 tracks, E1 (``column-straps.rst``)
+     - hje_eco
+     - final
+     - -14.2 (flow's own)
+     - -31.9
+     - +7.9
+     - --
+     - 0
+     - 106,649
+   * - Revision, pins kept and pushed off the pair, E2 (``column-straps.rst``)
+     - hje_eco
+     - pins step; extraction refused the shorts
+     - --
+     - --
+     - --
+     - --
+     - 5 shorts on M7
+     - 106,649
+   * - Revision, E1 with a buffer for each fanned group's foot wire, E3 (``column-straps.rst``)
+     - hje_eco
+     - final
+     - +17.9 (flow's own)
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 106,649
+   * - Revision, E3 with the tracks between the pair's straps empty, E4 (``column-straps.rst``)
+     - hje_eco
+     - final
+     - +27.8 (flow's own)
+     - 0
+     - +7.9
+     - --
+     - 0
+     - 106,649
+   * - Release 1.3 record runs (``column-straps.rst``, ``release-1.3.rst``)
+     - all five
+     - GDS; SIGNOFF PASS: hje_slice 29, hje 29, hje_eco 30, hje_4way_slice 29, hje_4way 29
+       checks (tops with --record)
+     - +104.5 (slice), +26.5 (base), +26.1 (revision), +99.8 (4-way slice), +45.7 (4-way top)
+     - 0
+     - +10.8, +10.0, +7.3, +11.0, +8.0
+     - as release 1.2
+     - 0
+     - 18,472 and 106,649; 22,403 and 126,418

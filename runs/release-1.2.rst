@@ -5,8 +5,8 @@ Release 1.2 is the design at commit eeb49a5: release 1.1's engine and ECO revisi
 unchanged, and the four-way derivative (later commits change only records and
 documents). It is rebuilt from commit e979b1c by ``git checkout e979b1c`` and ``make
 signoff`` in an empty build folder, which rebuilds all five layouts, release 1.1's three
-among them (section Clean checkout). While it is the current release, its status and
-misses are kept in the README's Status section.
+among them (section Clean checkout). Its status and misses at the time it
+was current follow (section Status and misses).
 
 What the release adds
 ---------------------
@@ -121,3 +121,47 @@ working checkout's final DEFs, release 1.1's three among them, and gave SIGNOFF 
 ``hje_slice`` (28), ``hje`` (29), ``hje_eco`` (30), ``hje_4way_slice`` (27) and
 ``hje_4way`` (29), with every own check of the engine, the revision and the derivative
 passing (``make-signoff.rst``, tenth run).
+
+Status and misses
+-----------------
+
+This was the README's status while release 1.2 was current. Release 1.3 closes D2
+(``column-straps.rst``).
+
+Release 1.2 is the design at commit eeb49a5 (later commits change only records and
+documents), and this record gives what it adds and its runs. Closed:
+
+- The engine and its ECO revision are release 1.1's, with the same synthesized netlists at
+  the default ``HJE_WAYS``. Their release runs on release 1.1's layouts give SIGNOFF PASS
+  for ``hje_slice`` (29 checks), ``hje`` (30) and ``hje_eco`` (31).
+- The derivative gives SIGNOFF PASS with ``--record`` (``hje_4way_slice`` 27 checks,
+  ``hje_4way`` 29) and in its release runs (28 at eeb49a5, 30 at e979b1c), and every own
+  check passes on the same layouts.
+- ``make signoff`` from a clean checkout of e979b1c (111 minutes) rebuilt all five layouts
+  byte for byte, and every verdict passed (``make-signoff.rst``, tenth run).
+- Of the review of the derivative's plan (``doc/design_review.rst``, D1 to D6), D1, a
+  throughput loss at a full burst from the room flag, was not reproduced on the RTL (1,000
+  tuples per 1,000 cycles on that burst), and D3 to D6 are answered in the specification
+  or by ``make way-paths``.
+
+Open:
+
+- The IR analyses do not see the drop along the east slices' M6 pins under the kept M7
+  column, which has no strap over the slices (review D2). By the plan's figures it may
+  reach about 24 mV at the east edge of ``u_slice1`` and ``u_slice3``, over the 21 mV of
+  the 3%. The same holds for the engine. Sign-off's IR check passes (top 0.77%), but no
+  own check measures this strip yet. A flat static analysis would.
+- Global route of the derivative's slice ends with 52 edges one track over the adjusted
+  capacity at the tables' pin edges, and of its top with 8 (one short of real tracks, in
+  the column channel). Detailed routing closes both with no violation.
+- One mutant survives in the slice, at both three and four ways (the bucket pointer
+  written during reset, ``rtl/hje_slice.sv`` line 202). It differs at the outputs only
+  after a reset of a single clock edge, shorter than the specification's minimum. A test
+  that holds ``rst_n`` for one edge in the middle of traffic and then checks the table
+  contents would kill it, but the locked bench keeps to the minimum reset length.
+- The derivative is 1.262 wide to high, in the upper half of the allowed range, because
+  the row of four table pairs sets the slice's width.
+- The engine and its revision keep release 1.1's misses (``release-1.1.rst``, section
+  Misses and weaknesses): the slice's shift setup below release 1.0's, power that did not
+  fall, the top's global route overflow, the planned size over the original estimate, and
+  the limits of the RTL checks, the mutants and the DRC draws.

@@ -49,20 +49,20 @@ hje_4way_slice,wire_length_um,307322
 hje_eco,bench_probe_latency_cycles,15
 hje_eco,bench_slice_tuples_per_kcycle,1000
 hje_eco,bench_slice_tuples_random_per_kcycle,947
-hje_eco,cell_area_um2,7606.93
+hje_eco,cell_area_um2,7607.28
 hje_eco,core_area_um2,103553
 hje_eco,die_area_um2,106649
-hje_eco,eco_cells_changed,1229
+hje_eco,eco_cells_changed,1261
 hje_eco,excepted_endpoints,572
 hje_eco,exceptions,20
-hje_eco,hold_slack_ns,0.007103
+hje_eco,hold_slack_ns,0.007331
 hje_eco,max_delays_ns,10.833
 hje_eco,period_ns,0.833
-hje_eco,power_mw,332.413
-hje_eco,setup_slack_ns,0.018372
+hje_eco,power_mw,332.426
+hje_eco,setup_slack_ns,0.026101
 hje_eco,synth_cells,34190
 hje_eco,timed_endpoints,53742
-hje_eco,wire_length_um,712865
+hje_eco,wire_length_um,712924
 hje_slice,bench_probe_latency_cycles,15
 hje_slice,bench_slice_tuples_per_kcycle,1000
 hje_slice,bench_slice_tuples_random_per_kcycle,947

@@ -652,3 +652,14 @@ clocks. Area is the die's. Each run has its record beside this table.
      - as release 1.2
      - 0
      - 18,472 and 106,649; 22,403 and 126,418
+   * - make signoff --release from a clean checkout of 07e8b34, release 1.3 (``make-signoff.rst``,
+       ``release-1.3.rst``)
+     - all five
+     - GDS; SIGNOFF PASS with --release at all five levels (29, 30, 31, 29, 30 checks), every
+       own check passes
+     - +104.5 (slice), +26.5 (base), +26.1 (revision), +99.8 (4-way slice), +45.7 (4-way top)
+     - 0
+     - +10.8, +10.0, +7.3, +11.0, +8.0
+     - 6 (base), 52 and 8 (derivative), closed by detailed routing
+     - 0
+     - 18,472 and 106,649; 22,403 and 126,418

@@ -318,3 +318,17 @@ slice a7d77be8bc131493 and top 0ec433f7940ee1f6) and every verdict passed::
 
 The record checks of all five levels passed against ``runs/signoff.csv``. The lock was
 not compared, since the clone has no shared lock beside it.
+
+Eleventh run, commit 07e8b34: release 1.3
+-----------------------------------------
+
+``make signoff SIGNOFF="signoff run -j 12 --release"`` in a fresh clone of commit 07e8b34,
+placed beside the lock, with an empty ``build/``, took 88 minutes. Both configurations'
+layouts were built first by ``make layouts`` and ``make DERIVATIVE=4way layouts`` side by
+side, which ``make signoff`` then found up to date. All five layouts came out byte for byte
+as the working checkout's (final DEFs, first 16 hex digits of SHA-256: slice
+acead09ad9816676, top 51ffc132645102bb, revision 9fdb3448afa9dfcc, derivative's slice
+a7d77be8bc131493, derivative's top 5142319813bee275; the slices' are release 1.2's). With
+``--release`` each sign-off run compared the lock and the record and applied the release
+bars, and all 28 verdicts passed (``release-1.3.rst``, ``release-1.3-excerpts.txt``): the
+five runs gave 29, 30, 31, 29 and 30 checks.

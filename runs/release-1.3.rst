@@ -4,8 +4,8 @@ Release 1.3: record and release runs
 Release 1.3 is the design at commit 5d1ebad: release 1.2's RTL, slices and base
 netlists, with one more M7 supply strap pair in every top and the revision's script
 adjusted around it (later commits change only records and documents). It is rebuilt by
-``git checkout`` of the commit that section Clean checkout names and ``make signoff`` in
-an empty build folder.
+``git checkout 07e8b34`` and ``make signoff`` in an empty build folder (section Clean
+checkout).
 
 What the release changes
 ------------------------
@@ -61,5 +61,23 @@ netlist with the RTL, ``check-floorplan`` of all three tops, flat timing of all 
 Clean checkout
 --------------
 
-The release runs, ``make signoff`` with ``--release`` from a clean checkout, are recorded
-here once they have finished.
+``make signoff SIGNOFF="signoff run -j 12 --release"`` in a fresh clone of 07e8b34 with an
+empty ``build/``, beside the lock so that it was compared, took 88 minutes, the five
+layouts built first as two ``make layouts`` calls side by side (base and derivative, 4
+minutes). It rebuilt all five layouts to the working checkout's final DEFs (first 16 hex
+digits of SHA-256: slice acead09ad9816676, top 51ffc132645102bb, revision
+9fdb3448afa9dfcc, derivative's slice a7d77be8bc131493 and top 5142319813bee275), so its
+sign-off runs are the release runs of release 1.3, and every verdict passed::
+
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 30 passed; not applicable: frozen, antenna, rebuilt, faults)
+    signoff-hje_eco: PASS (SIGNOFF PASS hje_eco: 31 passed; not applicable: antenna, rebuilt, faults)
+    signoff-hje_4way_slice: PASS (SIGNOFF PASS hje_4way_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults)
+    signoff-hje_4way: PASS (SIGNOFF PASS hje_4way: 30 passed; not applicable: frozen, antenna, rebuilt, faults)
+
+and every own check of the three configurations: equivalence of both tops and of the
+revision, ``check-floorplan``, the reset check, both scan shifts, flat timing,
+``engine-ir`` (4.57 / 4.52 mV for ``hje`` and ``hje_eco``, 6.88 / 6.47 mV for
+``hje_4way``), probe latency and the targets. The lock (3 items, 2 for the revision) and
+the record (17 to 19 items) passed in each run, and the release bars with them.
+Excerpts are in ``release-1.3-excerpts.txt``.

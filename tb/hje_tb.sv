@@ -1128,6 +1128,10 @@ module hje_tb;
   // Window writes under traffic, back-to-back writes, APB reset during a transfer
   task automatic test_window();
     logic [31:0] base;
+    logic [63:0] key;
+    logic [31:0] pops_before;
+    logic [31:0] pops;
+    logic [31:0] pops_later;
     start_engine(32'h0000_01FF, SEED_RESET);
     base = 32'hFFFF_FF00;
 
@@ -1189,6 +1193,40 @@ module hje_tb;
     plan_edges(20, 32'h40);
     base = plan_send(base);
     finish_phase("window back at its reset value", core_window, core_window);
+
+    // A window write while probes that popped before it wait in a stalled slice. PROBES
+    // counts those pops, and each of them keeps the old window however late it issues.
+    // Probes that pop 10 pclk periods or more after the write take the new one, and any
+    // that pop in between may take either.
+    key = random.next64();
+    while (slice_of(key, core_seed) != 0) key = random.next64();
+    read_counters("pops before the stall");
+    pops_before = snapshot[PROBES];
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    plan_fan(0, WAYS, 48, 0, key);
+    base = plan_send(base);
+    wait_drained("window against waiting probes", 2000);
+    repeat (200) @(posedge clk);
+    read_counters("pops into the stalled slice");
+    pops = snapshot[PROBES] - pops_before;
+    apb_write(ADDR_WINDOW, 32'h0000_0000);
+    wait_config("window write against waiting probes");
+    repeat (10) @(posedge pclk);
+    read_counters("pops up to 10 pclk after the write");
+    pops_later = snapshot[PROBES] - pops_before;
+    board.set_window(core_window, core_window);
+    board.join_oldest(pops);
+    board.set_window(0, core_window);
+    board.join_oldest(pops_later - pops);
+    board.set_window(0, 0);
+    board.join_pending();
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    wait_records("window against waiting probes", 20000);
+    $display("%0.1f ns: window write against %0d popped probes, %0d records", $realtime, pops, board.received_total);
+    errors += board.check(0, "window write against waiting probes");
+    core_window = 32'h0000_0000;
     check_board_counters("window");
   endtask
 

@@ -309,6 +309,16 @@ package hje_tb_pkg;
       pending = kept;
     endfunction
 
+    // Join only the count oldest pending tuples and keep the rest pending. A test that
+    // counted the pops of one slice gives those probes a window of their own with it.
+    function void join_oldest(int unsigned count);
+      pending_t later [$];
+      pending.sort() with (item.order);
+      while (pending.size() > count) later.push_front(pending.pop_back());
+      join_pending();
+      foreach (later[i]) pending.push_back(later[i]);
+    endfunction
+
     function void receive(logic [191:0] record);
       received[record]++;
       received_total++;

@@ -445,14 +445,16 @@ Window
 An entry is live for a probe when it is valid and
 ``(probe_ts - entry_ts) mod 2^32 <= window``, compared unsigned. For example,
 with the window at ``32'h1000`` an R entry at 100 matches S probes at 100 up
-to 100 + ``32'h1000`` but not at 100 + ``32'h1001``. The slice registers
-``cfg_window`` at its input and applies it in the read stage, where it
-computes the lower end of the live interval one stage ahead of the compare.
-Each probe therefore uses the value that ``cfg_window`` had in the cycle in
-which the probe was issued into the table stage. A new window applies from
-some probe after it reaches the core. The exact probe is free,
-and the bound is given in *Callicarpa-HJE interface*, section Where requests
-meet.
+to 100 + ``32'h1000`` but not at 100 + ``32'h1001``. The slice's input
+register takes ``cfg_window`` together with each probe, in the cycle in which
+``probe_valid`` is high, which is the second cycle after the probe's pop. The
+probe carries that value through the input buffer to the read stage, which
+computes the lower end of the live interval from it one stage ahead of the
+compare. A probe that waits in the input buffer therefore keeps the window of
+its arrival. A new window reaches every probe that pops in the second cycle
+before the first cycle in which the core holds it or later, and no earlier
+probe. The bound at the ports is given in *Callicarpa-HJE interface*, section
+Where requests meet.
 
 Note that the window check is modular. An entry that stays unwritten in its
 bucket for |2^32| timestamp units or more can read as live again, once

@@ -50,7 +50,10 @@ module hje_slice
   localparam int ROW_BITS = $clog2(MATCH_ROWS);
   localparam int BANK_BITS = $clog2(WAYS);
 
+  // A probe carries the window that it took in the input register, so that its window
+  // is fixed when it arrives, however long it waits in the input buffer.
   typedef struct packed {
+    logic [TS_BITS-1:0]     window;
     logic                   stream;
     logic [BUCKET_BITS-1:0] bucket;
     logic [TUPLE_BITS-1:0]  tuple;
@@ -86,7 +89,6 @@ module hje_slice
   logic                 input_valid;
   probe_t               input_probe;
   logic                 credit_return;
-  logic [TS_BITS-1:0]   window;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -102,7 +104,7 @@ module hje_slice
     input_probe.stream <= probe_stream;
     input_probe.bucket <= probe_bucket;
     input_probe.tuple <= probe_tuple;
-    window <= cfg_window;
+    input_probe.window <= cfg_window;
   end
 
   // Issue
@@ -282,6 +284,7 @@ module hje_slice
   logic                  read_stream;
   logic [WAYS-1:0]       read_mask;
   logic [TUPLE_BITS-1:0] read_tuple;
+  logic [TS_BITS-1:0]    read_window;
   logic                  read_clk;
   logic [TS_BITS-1:0]    read_oldest;
   logic                  read_interval_wraps;
@@ -307,6 +310,7 @@ module hje_slice
     read_stream <= head.stream;
     read_mask <= valid_mask;
     read_tuple <= head.tuple;
+    read_window <= head.window;
   end
 
   // Way data capture
@@ -336,8 +340,8 @@ module hje_slice
   // minus the window up to the probe's own, modulo 2^32. We find the lower end here, one
   // stage ahead, so the compare stage needs only two magnitude compares per way. The
   // interval wraps through zero when the window is larger than the probe's timestamp.
-  assign read_oldest = tuple_ts(read_tuple) - window;
-  assign read_interval_wraps = window > tuple_ts(read_tuple);
+  assign read_oldest = tuple_ts(read_tuple) - read_window;
+  assign read_interval_wraps = read_window > tuple_ts(read_tuple);
 
   // Compare stage
   logic                  compare_valid;

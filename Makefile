@@ -46,7 +46,8 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
   $(foreach vt,LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib.gz)))
 
 SLOW_LIBS := $(call cell_libs,SS)
-CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(TECH_LEF) $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 RAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 RAM_LEF := $(LEF_DIR)/fakeram_256x128.lef
@@ -285,6 +286,11 @@ targets-eco:
 # slice's views for flat analysis, which serve both revisions.
 HANDOFF := $(BUILD)/handoff
 
+# $(call check_lef_m7,LEF,DEF) fails when an M7 obstruction of the LEF covers a reserved stripe
+# of the DEF or a pin, or comes nearer a reserved track than M7's spacing. To see it fail,
+# pass the covered LEF that the abstract step keeps (hje_cover.lef).
+check_lef_m7 = python3 scripts/check_lef_m7.py --lef $(1) --def $(2) --tech-lef $(TECH_LEF)
+
 handoff: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice $(SLICE_FINAL).gds $(SLICE_FINAL).v \
   $(ECO_FINAL).gds $(ECO_FINAL).v abstract-eco
 	@rm -rf $(HANDOFF)
@@ -297,6 +303,8 @@ handoff: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice $(SLICE_FIN
 	  constraints/hje_eco_shift.sdc $(HANDOFF)/hje_eco/
 	python3 scripts/pin_order.py --def $(TOP_FINAL).def --out $(HANDOFF)/hje/hje_pins.txt
 	python3 scripts/pin_order.py --def $(ECO_FINAL).def --base $(TOP_FINAL).def --out $(HANDOFF)/hje_eco/hje_pins.txt
+	$(call check_lef_m7,$(HANDOFF)/hje/hje.lef,$(TOP_FINAL).def)
+	$(call check_lef_m7,$(HANDOFF)/hje_eco/hje.lef,$(ECO_FINAL).def)
 	@ls $(HANDOFF)/hje $(HANDOFF)/hje_eco $(HANDOFF)/hje_slice
 	$(MAKE) DERIVATIVE=4way handoff-derivative
 
@@ -310,6 +318,7 @@ handoff-derivative: $(TOP_FINAL).gds $(TOP_FINAL).v abstract-top abstract-slice 
 	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(SLICE_VIEWS) constraints/hje_slice_func.sdc \
 	  constraints/hje_slice_shift.sdc $(HANDOFF)/$(SLICE_CFG)/
 	python3 scripts/pin_order.py --def $(TOP_FINAL).def --out $(HANDOFF)/$(TOP_CFG)/hje_pins.txt
+	$(call check_lef_m7,$(HANDOFF)/$(TOP_CFG)/hje.lef,$(TOP_FINAL).def)
 	@ls $(HANDOFF)/$(TOP_CFG) $(HANDOFF)/$(SLICE_CFG)
 
 # Own checks beside sign-off: the four-state reset check of the top RTL and the scan shift

@@ -47,13 +47,15 @@ $(ECO_MODEL_SDC): $(ECO_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(ECO_VIEWS) &: $(ECO_FLOW)/final/hje.odb $(ECO_MODEL_SDC) flow/lib/abstract.tcl $(TOP_SETUP)
+$(ECO_VIEWS) &: $(ECO_FLOW)/final/hje.odb $(ECO_FLOW)/final/hje.def $(ECO_MODEL_SDC) flow/lib/abstract.tcl \
+  scripts/abstract_m7.py $(TOP_SETUP)
 	for corner in ss ff tt; do \
 	  FLOW_CORNER=$$corner FLOW_DESIGN=hje FLOW_STAGE=abstract FLOW_BUILD=$(ECO_FLOW) \
 	    FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(ECO_MODEL_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
 	    $(PNR_RUN) -log $(ECO_ABSTRACT)/$$corner.log flow/lib/stage.tcl > /dev/null \
 	    || { tail -20 $(ECO_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
+	$(call free_m7,$(ECO_ABSTRACT),$(ECO_FLOW)/final/hje.def)
 
 abstract-eco: $(ECO_VIEWS)
 

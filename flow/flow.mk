@@ -142,7 +142,13 @@ $(TOP_FLOW)/final/hje.def $(TOP_FLOW)/final/hje.v: $(TOP_FLOW)/final/hje.odb
 $(TOP_FLOW)/final/hje.gds: $(TOP_FLOW)/final/hje.def $(SLICE_FLOW)/final/hje_slice.gds flow/lib/stream_gds.py
 	$(call stream_gds,$<,$@,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_ABSTRACT)/hje_slice.lef,$(SLICE_FLOW)/final/hje_slice.gds)
 
-# The top's views for the chip, written as the slice's are
+# The top's views for the chip, written as the slice's are. The LEF covers every layer that
+# the top uses except M7, where it obstructs only the top's own tracks, so that the chip can
+# route over the reserved stripes and reach the M7 pins.
+# $(call free_m7,ABSTRACT,DEF) turns ABSTRACT/hje.lef, written with every layer covered, into
+# that LEF and keeps the covered one as hje_cover.lef.
+free_m7 = mv $(1)/hje.lef $(1)/hje_cover.lef && python3 scripts/abstract_m7.py --lef $(1)/hje_cover.lef \
+  --def $(2) --tech-lef $(TECH_LEF) --out $(1)/hje.lef
 TOP_ABSTRACT := $(TOP_FLOW)/abstract
 TOP_MODEL_SDC := $(TOP_ABSTRACT)/model.sdc
 TOP_VIEWS := $(TOP_ABSTRACT)/hje.lef $(TOP_ABSTRACT)/hje_slow.lib $(TOP_ABSTRACT)/hje_fast.lib \
@@ -152,13 +158,15 @@ $(TOP_MODEL_SDC): $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS) &: $(TOP_FLOW)/final/hje.odb $(TOP_MODEL_SDC) flow/lib/abstract.tcl $(TOP_SETUP)
+$(TOP_VIEWS) &: $(TOP_FLOW)/final/hje.odb $(TOP_FLOW)/final/hje.def $(TOP_MODEL_SDC) flow/lib/abstract.tcl \
+  scripts/abstract_m7.py $(TOP_SETUP)
 	for corner in ss ff tt; do \
 	  FLOW_CORNER=$$corner FLOW_DESIGN=hje FLOW_CONFIG=$(TOP_CFG) FLOW_STAGE=abstract FLOW_BUILD=$(TOP_FLOW) \
 	    FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_MODEL_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
 	    $(PNR_RUN) -log $(TOP_ABSTRACT)/$$corner.log flow/lib/stage.tcl > /dev/null \
 	    || { tail -20 $(TOP_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
+	$(call free_m7,$(TOP_ABSTRACT),$(TOP_FLOW)/final/hje.def)
 
 floorplan-top: $(TOP_FLOW)/floorplan/hje.odb
 place-top: $(TOP_FLOW)/place/hje.odb

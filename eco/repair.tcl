@@ -274,6 +274,7 @@ foreach port [get_ports -filter "direction == output" m_axis_res_*] {
 }
 set fanned {}
 set group_drivers {}
+set group_sources {}
 set wide_nets {}
 set removed 0
 set fan_size 8
@@ -289,6 +290,7 @@ dict for {source_id members} $sources {
   # routed repair did not always put the buffer in.
   set source_driver [[net_driver $source] getInst]
   lappend group_drivers $source_driver
+  lappend group_sources $source eco_result_feed_${groups}_buffer
   # The old copies go, wires and all
   set ports {}
   foreach member $members {
@@ -637,31 +639,40 @@ foreach feed $ready_feeds {
 
 # The registers behind the fanned groups (tvalid and out_second) also feed logic near by
 # and, since the copies above, a buffer for them: those loads move behind a buffer of their
-# own, so that the register drives only the shared net's driver and that buffer.
+# own, so that the register drives only the shared net's driver and that buffer. The same
+# goes for the shared net itself, whose driver then sees only the feed buffer and that
+# buffer. On release 1.4's base out_second's shared net also carried three of the base's
+# gates (18.3 fF), and tkeep's outputs read -4.1 ps in flat timing.
+proc move_loads_apart {net keep} {
+  upvar #0 isolated isolated block block side_buffer side_buffer
+  set others [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && $iterm ne $keep ? $iterm : [continue]}
+  }]
+  if {[llength $others] < 2} {
+    return
+  }
+  set rest [odb::dbNet_create $block eco_result_apart_${isolated}_net]
+  drop_wire $net
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $rest
+  }
+  new_buffer eco_result_apart_$isolated $side_buffer $net $rest [[[net_driver $net] getInst] getLocation]
+  incr isolated
+}
+
 set isolated 0
 foreach driver $group_drivers {
   foreach input [$driver getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-      continue
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      move_loads_apart [$input getNet] $input
     }
-    set net [$input getNet]
-    set others [lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] && $iterm ne $input ? $iterm : [continue]}
-    }]
-    if {[llength $others] < 2} {
-      continue
-    }
-    set rest [odb::dbNet_create $block eco_result_apart_${isolated}_net]
-    drop_wire $net
-    foreach iterm $others {
-      $iterm disconnect
-      $iterm connect $rest
-    }
-    new_buffer eco_result_apart_$isolated $side_buffer $net $rest [[[net_driver $net] getInst] getLocation]
-    incr isolated
   }
 }
-puts "$isolated group registers' other loads moved behind a buffer"
+foreach {source feed} $group_sources {
+  move_loads_apart $source [[$block findInst $feed] findITerm A]
+}
+puts "$isolated shared nets' other loads moved behind a buffer"
 
 # The long wires that one net alone takes up the column (tready's two and the risers) get a
 # rule of three times the spacing on M6 and M7, to cut their coupling to the bus around
@@ -793,6 +804,10 @@ foreach net $lane_nets {
 foreach blockage $lane_blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# The repair's last incremental route can leave violations in the column (28 on M6, V6 and
+# M7 on release 1.4's base), so the router goes on once more from its wires.
+detailed_route -output_drc $reports/drc_repair.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
 filler_placement $fill_cells

@@ -148,6 +148,13 @@ Clocks and resets
      - low ≥ 40 ns
      - APB reset, active low. At least 4 ``pclk`` periods.
 
+Either clock may stop while the other runs and neither reset is asserted.
+APB transfers then complete without wait states, and a configuration or
+snapshot transfer in flight completes once ``clk`` runs again. ``clk`` must
+run while ``presetn`` is asserted: a snapshot left in flight by a stopped
+``clk`` otherwise survives the APB reset, and the counter registers then read
+its values.
+
 Both resets may be asserted at any time, alone or together, and released in
 any order. Each is synchronized inside the block, so the chip needs no reset
 synchronizer of its own. The constraints bound each reset pin to one period

@@ -180,7 +180,13 @@ cycle after a held beat lets the buffer fill. ``tready`` is low while:
 * the configuration has not yet arrived after a core reset
   (``STATUS.CORE_READY`` reads 0),
 * a beat is held at the write stage because its queue is full or by the lead
-  rule, and the skid buffer has filled behind it.
+  rule. The held beat is the head entry of the skid buffer, so a port takes at
+  most one beat behind it before ``tready`` falls.
+
+When a queue's slice pops nothing, the port accepts 69 beats for that queue
+before ``tready`` falls, at three and at four ways: 64 in the queue's
+register file (``QUEUE_DEPTH``), 3 read ahead towards its head (the macro's
+read register, the spare entry and the head) and 2 in the skid buffer.
 
 The lead rule (specification section Lead rule) holds a beat while its
 timestamp t leads the other stream's watermark w, or the head of one of the
@@ -211,9 +217,10 @@ Bits               Field        Present when
 A valid beat always has ``tkeep[23:0]`` all ones. ``tkeep[47:24]`` is either all
 ones or all zeros, and no beat carries record 1 without record 0. The bits of
 an absent record carry no meaning. There is no ``tlast``. While ``tvalid`` is
-low, ``tkeep`` reads 0. The one exception is the cycle after a core reset has
-withdrawn a beat of two records, in which ``tkeep[47:24]`` can still read all
-ones.
+low, ``tkeep`` reads 0, except in the cycle after edge 3 (4) of a core reset,
+in which ``tkeep[47:24]`` can read all ones. It follows the output register's
+second-record flag, which the reset clears one cycle after ``tvalid``, whatever
+beat the register held at edge 3.
 
 ``tvalid``, ``tdata`` and ``tkeep`` come from flops. Once ``tvalid`` is high,
 the beat is held unchanged until it is taken, except that a core reset
@@ -384,8 +391,14 @@ Bit                 Reads 1 while
 =================== ==========================================================
 
 After ``presetn`` CONFIG_BUSY reads 1 until the handshake of the transfer
-that the release starts has returned to idle. It therefore falls a few
-``pclk`` cycles after the core has taken the value.
+that the release starts has returned to idle. While ``clk`` runs and neither
+reset is asserted, CONFIG_BUSY reads 0 no later than 20 ``pclk`` periods after
+the last write of WINDOW, SEED_LO or SEED_HI or the release of either reset,
+and SNAPSHOT_BUSY no later than 16 ``pclk`` periods after the last request or
+the release of either reset. One four-phase cycle takes up to 7 ``pclk``
+periods with metastable samples, and a write during a transfer, a second
+request or a release of ``presetn`` while the core waits for its
+configuration adds one more.
 
 Errors
 ------
@@ -588,8 +601,10 @@ Core reset alone
        cycle after the release waits with ``tvalid`` high and is accepted
        then.
 
-STATUS.CORE_READY reads 0 from the rise of ``rst_n`` until the core has taken
-its configuration. It reads 1 no later than 3 ``pclk`` periods after
+STATUS.CORE_READY reads 0 from no later than 5 ``pclk`` periods after
+``rst_n`` falls until the core has taken its configuration after the release.
+It is synchronized into ``pclk``, so reads in the first periods of a core reset
+can still return 1. It reads 1 no later than 3 ``pclk`` periods after
 ``tready`` has risen.
 
 APB reset alone
@@ -686,8 +701,10 @@ Where requests meet
    * - APB access during a core reset
      - Works normally with no wait state. Writes of WINDOW and the seed land
        in the registers and reach the core in the transfer that the core
-       requests after its release. CORE_READY reads 0 and counter registers
-       return the last snapshot.
+       requests after its release. CORE_READY reads 0 from no later than 5
+       ``pclk`` periods after ``rst_n`` falls until the core has taken its
+       configuration after the release, and counter registers return the last
+       snapshot.
    * - APB access during an APB reset
      - No response until the APB logic is out of reset, as given in Resets at
        the ports.
@@ -698,8 +715,8 @@ Where requests meet
        Which one is free.
    * - Snapshot in flight when ``presetn`` falls
      - Abandoned. Counter registers read 0 until a new snapshot completes.
-       SNAPSHOT_BUSY may read 1 for a few cycles after the release while the
-       core finishes the old handshake.
+       SNAPSHOT_BUSY may read 1 after the release while the core finishes the
+       old handshake, no later than 16 ``pclk`` periods after the release.
    * - SNAPSHOT written while SNAPSHOT_BUSY is 1
      - One more snapshot runs after the current one. Several such writes give
        one more snapshot.

@@ -533,8 +533,8 @@ slice, and each output leaves one.
      - in
      - 32
      - Window length, a level that changes rarely. A probe uses the value
-       that this port has in the cycle after its ``probe_valid``, however
-       long it then waits in the input buffer.
+       that this port has in the cycle in which its ``probe_valid`` is high,
+       however long it then waits in the input buffer.
    * - ``event_overwrite``
      - out
      - 1

@@ -445,18 +445,16 @@ Window
 An entry is live for a probe when it is valid and
 ``(probe_ts - entry_ts) mod 2^32 <= window``, compared unsigned. For example,
 with the window at ``32'h1000`` an R entry at 100 matches S probes at 100 up
-to 100 + ``32'h1000`` but not at 100 + ``32'h1001``. A probe takes its window
-from ``cfg_window`` in the cycle in which it stands in the slice's input
-register, which is the cycle after its ``probe_valid`` and the third after its
-pop. A probe that issues from the input register takes that value to the read
-stage directly. One that must wait leaves it in a ring of ``PROBE_CREDITS``
-entries beside the input buffer, written when the probe is pushed and read
-when it reaches the buffer head. The read stage computes the lower end of the
-live interval from the probe's window one stage ahead of the compare. A probe
-therefore keeps the window of its arrival however long it waits, and a new
-window reaches every probe that pops in the third cycle before the first cycle
-in which the core holds it or later, and no earlier probe. The bound at the
-ports is given in *Callicarpa-HJE interface*, section Where requests meet.
+to 100 + ``32'h1000`` but not at 100 + ``32'h1001``. The slice's input
+register takes ``cfg_window`` together with each probe, in the cycle in which
+``probe_valid`` is high, which is the second cycle after the probe's pop. The
+probe carries that value through the input buffer to the read stage, which
+computes the lower end of the live interval from it one stage ahead of the
+compare. A probe that waits in the input buffer therefore keeps the window of
+its arrival. A new window reaches every probe that pops in the second cycle
+before the first cycle in which the core holds it or later, and no earlier
+probe. The bound at the ports is given in *Callicarpa-HJE interface*, section
+Where requests meet.
 
 Note that the window check is modular. An entry that stays unwritten in its
 bucket for |2^32| timestamp units or more can read as live again, once

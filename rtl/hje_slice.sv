@@ -50,7 +50,10 @@ module hje_slice
   localparam int ROW_BITS = $clog2(MATCH_ROWS);
   localparam int BANK_BITS = $clog2(WAYS);
 
+  // A probe carries the window that it took in the input register, so that its window
+  // is fixed when it arrives, however long it waits in the input buffer.
   typedef struct packed {
+    logic [TS_BITS-1:0]     window;
     logic                   stream;
     logic [BUCKET_BITS-1:0] bucket;
     logic [TUPLE_BITS-1:0]  tuple;
@@ -101,6 +104,7 @@ module hje_slice
     input_probe.stream <= probe_stream;
     input_probe.bucket <= probe_bucket;
     input_probe.tuple <= probe_tuple;
+    input_probe.window <= cfg_window;
   end
 
   // Issue
@@ -170,54 +174,6 @@ module hje_slice
 
     assign buffer_entry[index] = entry;
   end
-
-  // Window ring
-  // A probe takes the window in the cycle in which it stands in the input register, and
-  // keeps it however long it waits, so that a window write reaches no probe that arrived
-  // before it. The window is off the table path, so it waits in a ring of its own, written
-  // in place at each push and read at the buffer head, which spares the shift buffer's
-  // multiplexers.
-  localparam int RING_BITS = $clog2(PROBE_CREDITS);
-
-  logic [RING_BITS-1:0] window_write;
-  logic [RING_BITS-1:0] window_read;
-  logic [TS_BITS-1:0]   window_entry [PROBE_CREDITS];
-  logic [TS_BITS-1:0]   head_window;
-
-  function automatic logic [RING_BITS-1:0] ring_next(input logic [RING_BITS-1:0] position);
-    return position == RING_BITS'(PROBE_CREDITS - 1) ? '0 : position + 1'b1;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      window_write <= '0;
-      window_read <= '0;
-    end else begin
-      if (buffer_push) begin
-        window_write <= ring_next(window_write);
-      end
-      if (buffer_pop) begin
-        window_read <= ring_next(window_read);
-      end
-    end
-  end
-
-  for (genvar index = 0; index < PROBE_CREDITS; index++) begin : g_window_entry
-    logic entry_clk;
-
-    hje_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (buffer_push && window_write == RING_BITS'(index)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      window_entry[index] <= cfg_window;
-    end
-  end
-
-  assign head_window = buffer_nonempty ? window_entry[window_read] : cfg_window;
 
   // Probe credit
   // Issue in cycle 3 reaches the pick's credit counter in cycle 5, in time for a pop in
@@ -354,7 +310,7 @@ module hje_slice
     read_stream <= head.stream;
     read_mask <= valid_mask;
     read_tuple <= head.tuple;
-    read_window <= head_window;
+    read_window <= head.window;
   end
 
   // Way data capture

@@ -4,11 +4,11 @@ Callicarpa-HJE integration notes
 
 .. |2^30| replace:: 2\ :sup:`30`
 
-The engine ``hje`` is a hard block of 356.50 × 299.16 um in ASAP7 (release 1.1;
-release 1.0 was 350.35 × 314.28 um, see Between releases 1.0 and 1.1). It joins
-two tuple streams on a 64-bit key within a time window and runs on a 1.2 GHz
-core clock (``clk``) and a 100 MHz APB clock (``pclk``), which are
-asynchronous to each other. Inside are four hardened slices (``hje_slice``)
+The engine ``hje`` is a hard block of 362.64 × 299.16 um in ASAP7 (release 1.4;
+release 1.3 was 356.50 × 299.16 um and release 1.0 350.35 × 314.28 um, see Between
+releases 1.0 and 1.1). It joins two tuple streams on a 64-bit key within a time window
+and runs on a 1.2 GHz core clock (``clk``) and a 100 MHz APB clock (``pclk``), which
+are asynchronous to each other. Inside are four hardened slices (``hje_slice``)
 above a band of top logic, with 40 macros in all: 24 ``fakeram_256x128`` in
 the slices and 16 ``fakeregfile_64x64`` in the band. Its function, ports and
 registers are given in *Callicarpa-HJE specification* and *Callicarpa-HJE
@@ -39,7 +39,7 @@ are listed for flat analysis.
      - Whole engine, slices merged in
      - Slice alone
    * - LEF
-     - Outline, pins and obstructions on M1 to M7
+     - Outline, pins, obstructions over M1 to M6 and over the top's own M7 tracks
      - Outline, pins and obstructions on M1 to M6
    * - Liberty
      - SS, FF and TT
@@ -54,6 +54,19 @@ are listed for flat analysis.
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
+The top's LEF (``hje``, ``hje_eco`` and ``hje_4way``) obstructs M1 to M6 and the
+threshold-voltage layers over the whole outline, but on M7 only the tracks that the
+block uses itself. Each gap between two reserved stripes (Routing over the block) gets
+one obstruction band, from the wire edge of the first track the block keeps to that of
+the last. The bands carry DESIGNRULEWIDTH 0.032, so that a chip wire on a stripe's
+outermost track keeps the normal 0.032 um spacing to them. Every M7 pin (the supply
+straps and, in the ECO revision, the north result pins) is cut out of its band with
+its spacing around it (0.032 um, or 0.072 um for the wide supply pins), up to the
+block edge where the pin touches it. The reserved stripes are therefore free over the
+whole block, inside the east column too. The slice's LEF still covers every layer it
+uses, since the top crosses a slice only on M7. ``make handoff`` checks each top's LEF
+against the stripes, pins and track spacing of its DEF (``scripts/check_lef_m7.py``).
+
 The SDCs take their port budgets from the mean clock arrival at the
 registers, through the sign-off tool's helper script that they source, so the
 chip's own analysis needs that script or budgets written out in its place.
@@ -66,8 +79,8 @@ is every figure that rests on it.
 Outline and pins
 ================
 
-The outline is a rectangle 1.192 wide to high (release 1.0: 1.115). Every pin is on
-one of three edges:
+The outline is a rectangle 1.212 wide to high (release 1.3: 1.192, release 1.0:
+1.115). Every pin is on one of three edges:
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +93,12 @@ one of three edges:
    * - west
      - ``s_axis_r_*``, ``s_axis_s_*``
      - 262
-     - Beside the band, on M4 and M6: in release 1.1's layout 31.2 to 48.4 um from the
+     - Beside the band, on M4 and M6: in release 1.4's layout 31.2 to 48.6 um from the
        south edge
    * - east
      - ``m_axis_res_*``
      - 434
-     - Beside the band, on M4 and M6: in release 1.1's layout 28.8 to 66.8 um from
+     - Beside the band, on M4 and M6: in release 1.4's layout 29.0 to 66.8 um from
        the south edge
    * - south
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_en``,
@@ -95,8 +108,9 @@ one of three edges:
    * - north (ECO)
      - ``m_axis_res_*``
      - 434
-     - On M7 at the north edge, x = 304.0 to 356.2 um in release 1.1 (302.4 to
-       350.0 um in release 1.0), in place of the east pins
+     - On M7 at the north edge, x = 310.1 to 362.3 um in release 1.4 (304.0 to
+       356.2 um in releases 1.1 to 1.3, 302.4 to 350.0 um in release 1.0), in place
+       of the east pins
 
 The pin placer orders the pins within each edge to suit the logic behind
 them, so the order is read from the final layout and handed over as the pin
@@ -118,9 +132,9 @@ chip reaches them on M7 from the north or through M8. The four tracks on each
 side of ``tready`` stay empty, since its wire runs alone down the column in
 that lane, and the chip should keep its own wires off them near the pin too. The revision's pin table
 lists the 434 pins that moved with their old and new places
-(``scripts/pin_order.py --base``). In release 1.3 the pins still span x = 304.0 to
-356.2 um, but 417 of them lie up to 2.3 um from their release 1.2 places, since the
-column's strap pair takes tracks from their middle (Power).
+(``scripts/pin_order.py --base``). In release 1.3, 417 of the pins moved up to 2.3 um
+from their release 1.2 places, since the column's strap pair takes tracks from their
+middle (Power).
 
 Clocks and resets
 =================
@@ -200,8 +214,8 @@ slices.
      - 492 of 519 (the pair takes 27 with the tracks beside and between its
        straps); the revision's 434 result pins use them
    * - ``hje_4way``
-     - 379.432 um
-     - 380.376 um
+     - 373.288 um
+     - 374.232 um
      - 492 of 519
 
 Both straps are 0.544 um wide and run from 2.151 um above the south edge to
@@ -229,18 +243,22 @@ Routing over the block
 The block routes on M1 to M7 and leaves M8 and above to the chip. One third
 of the M7 tracks is reserved for the chip's own routes across the block. They
 are stripes 1.024 um wide (16 tracks) every 3.072 um (48 tracks), starting at
-the west edge and running the full height, the last one cut short by the east
-edge: 1,858 of the 5,570 tracks (release 1.0: 1,826 of 5,474). M7 is vertical
-in ASAP7, so these routes cross the block from north to south. The block puts
-no wire of its own in those stripes.
+the west edge and running the full height, the last one cut to 0.144 um by the
+east edge: 1,890 of the 5,666 tracks, in 119 stripes (release 1.3: 1,858 of
+5,570, release 1.0: 1,826 of 5,474). M7 is vertical in ASAP7, so these routes
+cross the block from north to south. The block puts no wire of its own in those
+stripes, and its LEF leaves them free over the whole block (Views), so the
+chip's router can use every stripe from the south edge to the north edge.
 
 In the base revision an M7 column 54.144 um wide up the east side (48 um in
 release 1.0), from the top of the band to the north edge, is also empty of
-signals. It is kept for the
-ECO's result routes, so the chip should not plan to use it. In the ECO
-revision the column carries the 434 result routes on the tracks between the
+signals. It is kept for the ECO's result routes, so the LEF obstructs its
+tracks outside the stripes and the chip should not plan to use them. In the
+ECO revision the column carries the 434 result routes on the tracks between the
 reserved stripes, and the stripes stay free as everywhere else, so the chip
-keeps its third of the M7 tracks over the whole block in both revisions.
+keeps its third of the M7 tracks over the whole block in both revisions. Each
+north result pin is cut clear in the LEF up to the north edge, so the chip
+reaches it on its own track from the north or through M8.
 
 Between the revisions the chip changes in these ways:
 
@@ -289,23 +307,27 @@ No ECO revision of the derivative is made in this release. It keeps the north st
 the east M7 column free as the base does, so a north-edge revision can be made on it
 later with the same script.
 
-* Outline: 399.50 × 316.44 um (126,418 um2), 1.262 wide to high. The slices are
-  195.70 × 114.48 um, in the same two columns and two rows above a band of 66.96 um,
-  with the same 2.16 um and 10.80 um channels.
+* Outline: 396.43 × 320.76 um (127,160 um2), 1.236 wide to high (release 1.3:
+  399.50 × 316.44 um, 1.262). The slices are 193.97 × 116.64 um, in the same two
+  columns and two rows above a band of 66.96 um, with the same 2.16 um and 10.80 um
+  channels. Both outlines exceed the derivative's die-area goals (22,410 um2 a slice,
+  126,430 um2 the engine), which keep release 1.2's outlines and are listed in
+  ``signoff/pending`` (*Callicarpa-HJE specification*, section Four-way derivative).
 * Pins: the same edges and layers as the engine's. In the derivative's layout the
-  ingest pins lie 31.2 to 48.7 um from the south edge on the west edge and the result
-  pins 29.9 to 67.0 um on the east edge; the south pins keep to M5. Read the order from
+  ingest pins lie 31.2 to 48.3 um from the south edge on the west edge and the result
+  pins 29.1 to 66.6 um on the east edge; the south pins keep to M5. Read the order from
   its pin table.
 * Port budgets: those of the base revision. Inside the engine each slice keeps 35% of
   the period outside its ports, which the derivative's floorplan was checked against
   again (*Callicarpa-HJE specification*, section Four-way derivative, Port budgets).
-* M7: the same reservation from the west edge, a third of the tracks (33.4% of the
-  width), and the 54.144 um column up the east side kept empty of signals.
+* M7: the same reservation from the west edge, 2,066 of 6,194 tracks in 130 stripes
+  (33.4%), left free by the LEF as in the engine, and the 54.144 um column up the east
+  side kept empty of signals.
 * Power and IR: at the workload a slice draws 63.0 mW at the typical corner (49.3 mW
   at three ways), 51.0 mW of it in its eight tables, and the engine 387.0 mW (331.7 mW at three ways).
   The static drop is 0.55% (VDD) and 0.47% (VSS) inside a slice, against 2%, and
   0.77% (VDD, 5.4 mV, beside ``u_slice1``) and 0.56% (VSS) in the top, against 1%.
-* Scan: each slice chain holds 2,146 flops (1,952 or 1,953 at three ways); the top's
+* Scan: each slice chain holds 2,202 flops (2,008 or 2,009 at three ways); the top's
   own chains are unchanged in length (234 on ``pclk``, 2,985 or 2,986 on ``clk``).
   Test patterns must be generated from the derivative's netlists.
 
@@ -329,7 +351,7 @@ The chains are stitched at placement and again by clock leaf once the clock
 tree is built, so their order and the top's chain lengths are fixed only in the
 final layout. In the signed-off layout chain 0
 holds 234 flops, chains 1 to 4 hold 2,985 or 2,986, and each slice chain
-1,952 or 1,953. The reset and crossing synchronizers are not
+2,008 or 2,009. The reset and crossing synchronizers are not
 on any chain. The port-level chain map is in *Callicarpa-HJE interface*,
 section Scan and test ports.
 

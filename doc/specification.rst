@@ -873,11 +873,13 @@ One third of the M7 tracks over the whole engine is blocked for chip routes
 crossing the block, as routing blockages in a regular pattern (16 tracks of
 every 48, that is 1.024 um in every 3.072 um). The last stripe is cut short by
 the east edge, so that the blockages hold at least a third of the engine's
-tracks (1,858 of 5,570). A strip of rows 5.4 um high along the north edge and an M7
+tracks (1,890 of 5,666, in 119 stripes). The top's LEF leaves these stripes free and
+obstructs M7 only over the top's own tracks (*Callicarpa-HJE integration notes*,
+section Views). A strip of rows 5.4 um high along the north edge and an M7
 column 54.144 um wide up the east side are kept free for the ECO, which moves the
 result port to the north edge. The outline is a rectangle with width over
-height between 1.0 and 1.3: 1.192 in release 1.1 (356.50 × 299.16 um) and 1.115 in
-release 1.0 (350.35 × 314.28 um).
+height between 1.0 and 1.3: 1.212 in release 1.4 (362.64 × 299.16 um), against 1.192
+in release 1.3 (356.50 × 299.16 um) and 1.115 in release 1.0 (350.35 × 314.28 um).
 
 ECO revision
 ------------
@@ -895,9 +897,9 @@ The revision's budgets hold for both directions of each handshake, as the
 base's do: ``s_axis_*_tready`` gets 50% of the period as output delay and
 ``m_axis_res_tready`` 55% as input delay, because each ready runs back over
 the same chip wires as the data it paces. The bound on changed cells counts
-standard cells without fill and taps on both sides: release 1.1's base top places
-41,507 such cells, so at most 4,150 may be added or moved (release 1.0: 48,689 and
-4,868). Sign-off's frozen check
+standard cells without fill and taps on both sides: release 1.4's base top places
+40,788 such cells, so at most 4,078 may be added or moved (release 1.1: 41,507 and
+4,150, release 1.0: 48,689 and 4,868). Sign-off's frozen check
 counts no fill cell (a probe that removed one fill cell and moved another
 and one inverter read 0 cells removed and 1 moved), and the ECO touches no
 tap.
@@ -988,27 +990,29 @@ The revision's column (ECO revision) is an M7 blockage from the top of the band
 to the north edge, so the regular pairs stop at the band there, and the east
 50 um of ``u_slice1`` and ``u_slice3`` (their last table pair) lie under no
 strap. Their M6 pins would carry that strip's current from the last strap
-west of the column, 300.504 um from the west edge. One regular pair therefore
+west of the column, 306.648 um from the west edge. One regular pair therefore
 runs on up through the column: the one whose centre line lies nearest the
 point two thirds of the way from that strap to the east end of the slices' M6
-pins (351.216 um). A strip fed at both ends drops a quarter as much as one fed
-at one end, so with an even load the western span (fed at both ends) and the
-eastern one (fed from the pair alone) drop about alike. The pair is VSS at
-336.424 um and VDD at 337.368 um, 0.544 um wide and 0.4 um apart like every
-pair, with a cut array on each M6 pin and strap of its rail that it crosses,
-and its supply pins run its whole length. It goes into the grid after the
-routed repair, as metal only (``flow/hje/column_straps.tcl``), because the
-base is frozen for the revision: with the pair in the grid from the start,
-the routed repair saw its coupling and resized two hold cells of the base.
-Over the slices it lies where the column's blockage keeps the top's signals
-out, so the base's netlist, placement, clock tree and signal wiring stay those
-of release 1.2, and sign-off times the base with the pair in place.
+pins at 356.400 um, that is 339.816 um. A strip fed at both ends drops a
+quarter as much as one fed at one end, so with an even load the western span
+(fed at both ends) and the eastern one (fed from the pair alone) drop about
+alike. The pair is VSS at 336.424 um and VDD at 337.368 um, 0.544 um wide and
+0.4 um apart like every pair, with a cut array on each M6 pin and strap of its
+rail that it crosses (41 a rail), and its supply pins run its whole length. It
+goes into the grid after the routed repair, as metal only
+(``flow/hje/column_straps.tcl``), because the base is frozen for the revision:
+with the pair in the grid from the start, the routed repair saw its coupling
+and resized two hold cells of the base. Over the slices it lies where the
+column's blockage keeps the top's signals out, so the base's netlist,
+placement, clock tree and signal wiring stay as the routed repair left them,
+and sign-off times the base with the pair in place.
 
 The load is not even: the last table pair, which draws 12.8 mW (6.4 mW a
 table with the added 3.0 mW), sits in the eastern span. An engine-wide analysis (Engine-wide drop, below)
 put release 1.2's worst drop at 27.2 mV on VDD and 27.6 mV on VSS (3.9%), in
-``u_slice3``'s easternmost table. With the pair it reads 4.6 mV and 4.5 mV
-(0.65%), and the worst point moves to a clock buffer in the western span.
+``u_slice3``'s easternmost table. With the pair it read 4.6 mV and 4.5 mV
+(0.65%) in release 1.3, and the worst point moved to a clock buffer in the
+western span.
 The pair one period east (342.568 um) read 5.1 and 5.2 mV, and one period west
 (330.280 um) 8.0 and 8.6 mV, since that leaves the last tables on a span fed
 from one end (runs record Column straps). One pair is what the drop calls for.
@@ -1195,7 +1199,10 @@ The engine's planned size is therefore the final count without fill: 152,655 cel
 that is 26,768 for each slice and 45,583 for the top, taps included (release 1.0:
 187,734). It replaces the estimate of about 111,000 (24,000 a slice and 15,000 at the
 top), and it is the figure that the stage summaries report. The design keeps the size it
-was built at, so only the plan's figure changes.
+was built at, so only the plan's figure changes. Release 1.4's final stage summaries,
+with the window carried through the slice's input buffer, read 27,572 cells a slice and
+44,864 for the top, 155,152 for the engine. The tables in this section stay those of
+release 1.1.
 
 Where the estimate fell short
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1412,30 +1419,31 @@ allowed 1.0 to 1.3) takes the one whose planned utilization lies nearest 52%. Th
 pairs keep 2.16 um apart (twice the macro halo), because the tables' M4 edge shapes
 break the spacing rule where they abut, so g = 2.16 um, and e = 2.16 um.
 
-In release 1.1 this gives c = 21.82 um, p = 55.30 um, H_rows = 17.28 um, a core of
-170.21 × 101.52 um and a slice of 174.53 × 105.84 um (18,472 um2), planned at 52.0%
-with an engine estimate 1.180 wide to high. Release 1.0's search, which widened c
-only until the estimate reached 1.15 and rounded the rows up, gave a core of
-167.62 × 108.00 um and a slice of 171.94 × 112.32 um (19,312 um2). The utilization
-of release 1.1's slice came out as follows (the flow's stage summaries):
+In release 1.4 this gives c = 22.68 um, p = 56.16 um, H_rows = 17.28 um, a core of
+172.80 × 101.52 um and a slice of 177.12 × 105.84 um (18,746 um2), planned at 52.0% for
+4,737 um2 of cells with an engine estimate 1.197 wide to high. Releases 1.1 to 1.3, with
+fewer flops in the slice, took c = 21.82 um and a slice of 174.53 × 105.84 um
+(18,472 um2). Release 1.0's search, which widened c only until the estimate reached 1.15
+and rounded the rows up, gave a core of 167.62 × 108.00 um and a slice of
+171.94 × 112.32 um (19,312 um2). The utilization of release 1.4's slice came out as
+follows (the flow's stage summaries):
 
 ==================================== ====== ================= =================
 Stage                                Cells  Specification's   Sign-off's
                                             figure            ``utilisation_pct``
 ==================================== ====== ================= =================
-Placement                            25,251 49.4%             74.1%
-Repair                               24,994 49.3%             74.0%
-Clock tree and hold repair           26,323 51.6%             75.2%
-Final                                26,768 52.3%             75.6%
+Placement                            25,833 49.2%             73.6%
+Repair                               25,892 49.5%             73.8%
+Clock tree and hold repair           27,148 51.7%             74.9%
+Final                                27,572 52.0%             75.0%
 ==================================== ====== ================= =================
 
-The final slice is at 52.3% by this specification's definition, within 0.3 points
-of the target (release 1.0's final slice: 51.6% in its larger outline). Sign-off
-reads 75.6% on the same slice. Its own run of the final layout reports
-``utilisation_pct`` as 75.55%.
+The final slice is at 51.97% by this specification's definition, within 0.03 points
+of the target (release 1.1's final slice: 52.3%, release 1.0's: 51.6% in its larger
+outline). Sign-off's measure reads 75.0% on the same slice.
 
 The 377 pins of a slice fit along its south edge with room to spare. At two
-M5 tracks (0.048 um pitch) each they need 36 um of the 174.53 um edge.
+M5 tracks (0.048 um pitch) each they need 36 um of the 177.12 um edge.
 
 Engine size
 -----------
@@ -1447,9 +1455,9 @@ height H_band and a north strip H_north::
     H_engine = H_band + 2 * H_slice + g_r + H_north + 2 * m
 
 ============ ============ ============ =============================================
-Term         1.1 (um)     1.0 (um)     Origin
+Term         1.4 (um)     1.0 (um)     Origin
 ============ ============ ============ =============================================
-W_slice      174.53       171.94       Slice size
+W_slice      177.12       171.94       Slice size
 H_slice      105.84       112.32       Slice size
 g_c          2.16         2.16         no slice pin faces the column channel
 g_r          10.80        10.80        the north slices' pins and repeaters
@@ -1458,11 +1466,12 @@ m            2.16         2.16
 H_band       66.96        69.12        the top's cells at 45% of the band's rows
 ============ ============ ============ =============================================
 
-The width comes to 355.54 um in release 1.1. The floorplan then widens the east core
-margin by 0.96 um, so that the die's east edge lies 0.144 um into a reserved M7
+The width comes to 360.72 um in release 1.4. The floorplan then widens the east core
+margin by 1.92 um, so that the die's east edge lies 0.144 um into a reserved M7
 stripe, as release 1.0's edge did by chance (below). This gives an engine of
-356.50 × 299.16 um (106,649 um2), 1.192 wide to high, against release 1.0's
-350.35 × 314.28 um (110,109 um2, 1.115). The top's cell area is taken 35% above the
+362.64 × 299.16 um (108,487 um2), 1.212 wide to high, against release 1.3's
+356.50 × 299.16 um (106,649 um2, 1.192) and release 1.0's 350.35 × 314.28 um
+(110,109 um2, 1.115). The top's cell area is taken 35% above the
 netlist's for taps, repair and the tree. A first fit that took 12% gave a band
 of 58.32 um and an engine of 349.49 × 299.16 um (1.168), and missed timing at
 the merge by 75 ps after repair, so the band was made taller. Release 1.1 keeps the
@@ -1474,19 +1483,19 @@ the result bus along its length, beside the 16 queue macros::
 
     H_band = (A_top / 0.45 + 16 * 8.36 * 28.0) / (2 * W_slice + g_c)
 
-rounded up to 2.16 um. The aspect limit of 1.3 alone would need only
-about 28 um, so the band is set by the top's cells. Each column's eight queue
-macros stand in four facing pairs at the bottom of the band, 84.24 um of the
-column's 174.53 um.
+rounded up to 2.16 um. In release 1.4 that is 66.96 um for 8,855 um2 of the top's
+cells. The aspect limit of 1.3 alone would need only about 47 um, so the band is set
+by the top's cells. Each column's eight queue macros stand in four facing pairs at the
+bottom of the band, 108 um of the column's 177.12 um.
 
-M7 has a 0.064 um pitch, so the engine's 356.50 um hold 5,570 M7 tracks, of
-which 16 in every 48 are blocked, and the last stripe is cut by the east edge
-(1,858 tracks, 33.4%). The M7 supply straps
+M7 has a 0.064 um pitch, so the engine's 362.64 um hold 5,666 M7 tracks, of
+which 16 in every 48 are blocked, and the last of the 119 stripes is cut to 0.144 um
+by the east edge (1,890 tracks, 33.4%). The M7 supply straps
 are pairs of 0.544 um straps in the free part of the pattern, one pair every
 6.144 um, with the extra straps over the slices that Power grid describes.
 Each north slice has 377 signals, which cross the south slice below it on M7.
-Over one slice width about 1,820 tracks are free of the blockages, so these
-buses take 21% of them, or about 35% once the straps are counted.
+Over one slice width about 1,840 tracks are free of the blockages, so these
+buses take 20% of them, or about 35% once the straps are counted.
 
 After the ECO the result port's 434 signals run up the east side to the north
 edge. At two thirds of the tracks free they need at least 41.7 um of M7 width.
@@ -1574,8 +1583,10 @@ band, the 10.80 um row channel, the 5.40 um north strip and 2.16 um margins,
 is 350.35 x 314.28 um, 110,108 um2, 1.115 wide to high.
 
 These are release 1.0's outlines. Release 1.1, whose hold cells on the scan chains fell
-from 7,476 to 299 a slice, derives the slice outline again from its own final cell area
-(Slice size): 174.53 × 105.84 um at 52.3%, in an engine of 356.50 × 299.16 um
+from 7,476 to 299 a slice, derived the slice outline again from its own final cell area:
+174.53 × 105.84 um at 52.3%, in an engine of 356.50 × 299.16 um. Release 1.4, whose
+slice carries each probe's window through its input buffer, derives it once more
+(Slice size): 177.12 × 105.84 um at 52.0%, in an engine of 362.64 × 299.16 um
 (Engine size).
 
 
@@ -1609,9 +1620,10 @@ build                              ``make DERIVATIVE=4way TARGET`` runs the base
                                    ``build/hje_4way_slice`` and ``build/hje_4way``
 ================================== ==========================================================
 
-At the default the synthesized netlists of both levels are byte for byte those of
-release 1.1. The derivative has no ECO revision: the north strip and the east M7
-column are kept so that the revision's script can run on it later.
+The define changes nothing at its default: in release 1.2, which added it, the
+synthesized netlists of both levels were byte for byte those of release 1.1. The
+derivative has no ECO revision: the north strip and the east M7 column are kept so that
+the revision's script can run on it later.
 
 Slice outline
 -------------
@@ -1622,12 +1634,12 @@ every pin on the south edge. At four ways the row holds four pairs. Each macro i
 16.72 × 84.00 um, so the eight take A_macros = 11,235.8 um2.
 
 The standard cells are planned from the synthesized netlist with its scan twins,
-4,501 um2, plus 13.9% for taps, port buffers, repair, the clock tree and hold cells
-(the growth that the first four-way trial measured from synthesis to its final
-layout; release 1.1's slice grew 11.4%)::
+about 4,630 um2 in release 1.4, plus 13.9% for taps, port buffers, repair, the clock
+tree and hold cells (the growth that the first four-way trial measured from synthesis
+to its final layout; release 1.1's slice grew 11.4%)::
 
-    A_cells = 4,501 × 1.139                        = 5,126 um2
-    A_core  = 11,235.8 + 5,126 / 0.52              = 21,094 um2
+    A_cells = 4,630 × 1.139                        = 5,274 um2
+    A_core  = 11,235.8 + 5,274 / 0.52              = 21,378 um2
 
 The pair channel c sets the row: a pair is snap(16.72 + c) + 16.72 um wide on the
 0.054 um site grid, and neighbouring pairs stand 2.16 um apart (twice the macro
@@ -1636,19 +1648,26 @@ take the whole number of 2.16 um rows nearest to 52%, and among the outlines who
 engine lies within 1.22 ± 0.06 wide to high the one nearest 52% is taken
 (``flow/hje_slice/floorplan.tcl`` with ``flow/hje_4way_slice/setup.tcl``)::
 
-    channel c = 12.744 um: pair 46.224 um, row 4 × 46.224 + 3 × 2.16 = 191.376 um
-    H_core  = 25.92 (12 logic rows of 2.16) + 84.24 (macro rows) = 110.16 um
-    utilization = 5,126 / (191.376 × 110.16 − 11,235.8)         = 52.1%
-    slice   = (191.376 + 2 × 2.16) × (110.16 + 2 × 2.16)
-            = 195.696 × 114.48 um                                = 22,403 um2
+    channel c = 12.312 um: pair 45.792 um, row 4 × 45.792 + 3 × 2.16 = 189.648 um
+    H_core  = 28.08 (13 logic rows of 2.16) + 84.24 (macro rows) = 112.32 um
+    utilization = 5,274 / (189.648 × 112.32 − 11,235.8)         = 52.4%
+    slice   = (189.648 + 2 × 2.16) × (112.32 + 2 × 2.16)
+            = 193.968 × 116.64 um                                = 22,624 um2
 
-Kept at release 1.1's slice height (105.84 um, a 101.52 um core), 52% would need a
-core 207.8 um wide, a slice of about 212 × 106 um and, with the band below, an engine
-of about 431 × 299 um, 1.44 wide to high, outside 1.0 to 1.3. Wider channels only widen
-the slice further, so the slice grows in height instead. The least channel (11.88 um)
-with one more logic row lies 0.002 points further from 52% than the outline taken, so
-the search, which works from the exact cell area, took the 12.744 um channel; both
-outlines meet every floorplan rule.
+Kept at the base slice's height (105.84 um, a 101.52 um core), 52% would need a
+core 210.6 um wide, a slice of about 215 × 106 um and, with the band below, an engine
+of about 436 × 299 um, 1.46 wide to high, outside 1.0 to 1.3. Wider channels only widen
+the slice further, so the slice grows in height instead. At the least channel
+(11.88 um) the outline with 13 logic rows plans 53.4% and the one with 14 plans 51.3%,
+both further from 52% than the outline taken, so the search took the next channel,
+12.312 um. The final slice is at 51.9% by this specification's definition (77.3% by
+sign-off's ``utilisation_pct``). Releases 1.2 and 1.3 built the derivative's slice at
+195.70 × 114.48 um (22,403 um2).
+
+The derivative's die-area goals, 22,410 um2 for the slice and 126,430 um2 for the
+engine, keep release 1.2's outlines. Held to 22,410 um2 the slice with the window in
+its input buffer reads 53.1 to 53.5%, so both goals are listed in ``signoff/pending``
+as not matching the 52% requirement, and the outlines above exceed them.
 
 Engine outline
 --------------
@@ -1664,24 +1683,26 @@ top edge are as many as in the base. The derivative's first trial at global rout
 54 edges over the adjusted capacity there (release 1.1: 6), so the band keeps release
 1.1's height (``band_min_height`` in ``flow/hje_4way/setup.tcl``)::
 
-    core width = 2 × 195.696 + 2.16                         = 393.55 um
-    band       = max(8,875 um2 / 0.45 + queues over the core
+    core width = 2 × 193.968 + 2.16                         = 390.10 um
+    band       = max(8,831 um2 / 0.45 + queues over the core
                      = 60.48 um, 66.96 um)                   = 66.96 um
-    engine     = 399.50 × 316.44 um (east edge on the stripe) = 126,418 um2
-    width over height                                        = 1.262
+    engine     = 396.43 × 320.76 um (east edge on the stripe) = 127,160 um2
+    width over height                                        = 1.236
 
 The engine therefore lies inside 1.0 to 1.3, in its upper half: the row of four pairs
 sets the slice's width, and a slice made taller at the same utilization would need
-narrower channels than the pairs' least. (The slice's outline search estimates the
-band from release 1.0's 23,900 um2, about 60.6 um under these slices, and so reads the
-engine as 1.275 wide to high; the band does not change its choice, which goes by
-utilization.)
+narrower channels than the pairs' least. Release 1.3's derivative was
+399.50 × 316.44 um, 1.262 wide to high. (The slice's outline search estimates the band
+from release 1.0's 23,900 um2, 62.64 um under these slices, and so reads the engine as
+394.4 × 316.4 um, 1.246 wide to high; the band does not change its choice, which goes
+by utilization.)
 
 One third of the M7 tracks is reserved as in the base (16 of every 48 tracks over the
-whole engine, the last stripe cut by the east edge), and the north slices' buses cross
-the south slices on the remaining two thirds. The slice is 21 um wider than release
-1.1's, so each slice offers 12% more free M7 tracks for the same buses, whose widths do
-not depend on ``WAYS``.
+whole engine, the last stripe cut by the east edge, 2,066 of 6,194 tracks in 130
+stripes), and the north slices' buses cross the south slices on the remaining two
+thirds. The slice is 16.85 um wider than the base's, so each slice offers about 10%
+more free M7 tracks (about 2,020 against 1,840) for the same buses, whose widths do not
+depend on ``WAYS``.
 
 The 512-bit read path
 ---------------------
@@ -1693,7 +1714,7 @@ macro's read-data pins to its capture flops is as long as at three ways: about 2
 12 um across the channel. The read stage's budget (568 ps after the macros' derated
 240 ps clock-to-output, Timing budgets) is therefore unchanged. What grows is the
 compare and emit logic after the capture flops, which now spans four channels over a
-row 191 um wide (release 1.1: three over 170 um), and the table stage's fan-out from the
+row 190 um wide (three over 173 um at three ways), and the table stage's fan-out from the
 bucket state to 2 × 4 macros (753 ps budget). The trial at placement and global route
 (runs record Four-way derivative) measures both.
 
@@ -1702,10 +1723,10 @@ Port budgets
 
 The slice's port budgets are derived again from the derivative's floorplan. A north
 slice's pins lie on its south edge, facing the row channel. The longest bus runs from
-the band over a south slice (114.48 um) and the row channel (10.80 um), along up to a
-slice's width (195.70 um) and up to the band's height (66.96 um): about 388 um on M7,
-30 um more than in release 1.1 as built (358 um) but within the four stages of about
-100 um that the base's budget assumed. The top still spends about 65 + 4 × 45 = 245 ps,
+the band over a south slice (116.64 um) and the row channel (10.80 um), along up to a
+slice's width (193.97 um) and up to the band's height (66.96 um): about 388 um on M7,
+27 um more than in the base (361 um) but within the four stages of about 100 um that
+the base's budget assumed. The top still spends about 65 + 4 × 45 = 245 ps,
 or 257 ps derated, so 35% of the period (292 ps) left outside the slice still holds
 and leaves inputs 35 ps for skew between the clock trees (outputs about 80 ps). The
 slice's constraints are therefore those of the base, and flat timing of the engine
@@ -1739,7 +1760,8 @@ The derivative's sign-off runs measure at the workload: a slice draws 63.0 mW at
 and 3.3 mV (0.47%) on VSS, and the engine draws 387.0 mW and its top drops 5.4 mV
 (0.77%) on VDD beside ``u_slice1`` and 3.9 mV (0.56%) on VSS. The column's strap pair follows the
 same rule as the base's (Power grid): the last strap west of the column stands at
-343.512 um and the slices' M6 pins end at 393.552 um, so the pair is VSS at 379.432 um
-and VDD at 380.376 um. The engine-wide analysis put release 1.2's derivative at 30.8 mV
-on VDD and 32.0 mV on VSS (4.6%) in ``u_slice1``'s easternmost table, and reads 6.9 mV
-and 6.5 mV (0.98%) with the pair.
+337.368 um and the slices' M6 pins end at 390.096 um, which puts the point two thirds
+of the way at 372.520 um and the pair at VSS 373.288 um and VDD 374.232 um, with 45 cut
+arrays a rail. The engine-wide analysis put release 1.2's derivative at 30.8 mV on VDD
+and 32.0 mV on VSS (4.6%) in ``u_slice1``'s easternmost table, and read 6.9 mV and
+6.5 mV (0.98%) with the pair in release 1.3.

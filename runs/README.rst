@@ -663,3 +663,75 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 6 (base), 52 and 8 (derivative), closed by detailed routing
      - 0
      - 18,472 and 106,649; 22,403 and 126,418
+   * - Release 1.4 trial, window ring taken from a register (``window-and-lef.rst``)
+     - hje_slice, hje, hje_eco
+     - final; revision final
+     - +111.0 (slice), +31.9 (top), -87.2 (revision), flow's own
+     - 0; revision not read
+     - +10.0, +10.8, +1.6
+     - not read
+     - 0
+     - 18,709 and 108,020
+   * - Release 1.4 trial, window ring taken from ``cfg_window``
+     - all but the revision
+     - final; revision's pin step ends with 3 violations (2 shorts)
+     - +91.3 (slice), +28.9 (top), +77.6 (4-way slice), +43.5 (4-way top), flow's own
+     - 0
+     - +9.0, +8.4, +9.2, +11.0
+     - not read
+     - 0; revision 3
+     - 18,655 and 107,643; 22,624 and 127,160
+   * - Release 1.4 trial, derivative held to its die-area goals (window in each entry)
+     - hje_4way_slice, hje_4way
+     - final
+     - +86.4 (slice), +34.2 (top), flow's own
+     - 0
+     - +10.9, +9.9
+     - not read
+     - 0
+     - 22,403 (53.1% utilization) and 126,419
+   * - Release 1.4 layouts, window in each entry (``window-and-lef.rst``)
+     - all five
+     - final
+     - +98.3 (slice), +39.8 (base), +91.7 (4-way slice), +23.5 (4-way top), flow's own
+     - 0
+     - +10.0, +10.3, +8.1, +9.1
+     - 6, 18, 22 and 13 edges at the last global route, closed by detailed routing
+     - 0
+     - 18,746 and 108,487; 22,624 and 127,160
+   * - Revision E1 on release 1.4's base, release 1.3's scripts (``window-and-lef.rst``)
+     - hje_eco
+     - final
+     - -5.6 (flow's own); flat -4.1
+     - -10.9
+     - +6.2
+     - --
+     - 0
+     - 108,487
+   * - Revision E2, E1 with more area allowed to the routed repair
+     - hje_eco
+     - final
+     - -5.6 (flow's own)
+     - -10.9
+     - +6.2
+     - --
+     - 0
+     - 108,487
+   * - Revision E3, the fanned groups' shared nets with their other loads behind a buffer
+     - hje_eco
+     - repair; final extraction stops on 11 shorts
+     - -3.1 (the repair's own view)
+     - -18.6
+     - +6.3
+     - --
+     - 28
+     - 108,487
+   * - Revision E4, E3 with the router once more after the repair (release 1.4)
+     - hje_eco
+     - final
+     - +12.1 (flow's own); flat +17.4
+     - 0
+     - +6.2
+     - --
+     - 0
+     - 108,487

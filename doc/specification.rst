@@ -897,9 +897,10 @@ The revision's budgets hold for both directions of each handshake, as the
 base's do: ``s_axis_*_tready`` gets 50% of the period as output delay and
 ``m_axis_res_tready`` 55% as input delay, because each ready runs back over
 the same chip wires as the data it paces. The bound on changed cells counts
-standard cells without fill and taps on both sides: release 1.4's base top places
-40,788 such cells, so at most 4,078 may be added or moved (release 1.1: 41,507 and
-4,150, release 1.0: 48,689 and 4,868). Sign-off's frozen check
+standard cells without fill and taps on both sides. The limits hold it at 4,150, a
+tenth of release 1.1's base top (41,507 such cells). Release 1.4's base top places
+40,788, a tenth of which is 4,078, and the revision adds or moves 1,274. Sign-off's
+frozen check
 counts no fill cell (a probe that removed one fill cell and moved another
 and one inverter read 0 cells removed and 1 moved), and the ECO touches no
 tap.

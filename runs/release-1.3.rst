@@ -81,3 +81,66 @@ revision, ``check-floorplan``, the reset check, both scan shifts, flat timing,
 ``hje_4way``), probe latency and the targets. The lock (3 items, 2 for the revision) and
 the record (17 to 19 items) passed in each run, and the release bars with them.
 Excerpts are in ``release-1.3-excerpts.txt``.
+
+Status and misses
+-----------------
+
+This was the README's status while release 1.3 was current. Release 1.4 lays out every
+level again on the mended slice RTL (``release-1.4.rst``), so the figures below no longer
+describe the current layouts.
+
+
+Release 1.3 is the design at commit 5d1ebad (later commits change only records and
+documents), and ``runs/release-1.3.rst`` gives its runs. Earlier releases' status and
+misses are in their records (``runs/release-1.0.rst`` to ``runs/release-1.2.rst``). Closed:
+
+- The engine-wide static drop (review D2). Release 1.2 measured 27.19 mV (VDD) and
+  27.55 mV (VSS) in ``hje`` and ``hje_eco`` and up to 31.98 mV in ``hje_4way``, against
+  21 mV, in the east slices' tables under the revision's column
+  (``runs/engine-drop.rst``). One M7 supply pair now runs through that column in every
+  top, and the drop reads 4.57 and 4.52 mV (0.65%) in ``hje`` and ``hje_eco`` and
+  6.88 and 6.47 mV (0.98%) in ``hje_4way`` (``runs/column-straps.rst``). ``make signoff`` runs the check for
+  the three tops.
+- The base's netlist, placement, clock tree and signal wiring equal release 1.2's
+  (``make compare-base``); the pair goes in as metal only after the routed repair, and
+  the base signs off with the same figures as before.
+- The revision keeps the pair whole and puts its 434 pins on the 492 tracks left. Its
+  hardest paths, ``m_axis_res_tready`` into the merge's clock-gate enables, keep their
+  lanes and pass by 29.6 ps at SS (release 1.2's worst ``tready`` path, into
+  ``u_counters.beat_q``, passed by 18.4 ps; it now has 36.6 ps), and 866 cells are added
+  and 395 moved, 1,261 of the 4,150 allowed.
+- Every configuration gives SIGNOFF PASS, with every own check passing. The record runs
+  gave ``hje_slice`` 29 checks, ``hje`` 29, ``hje_eco`` 30, ``hje_4way_slice`` 29 and
+  ``hje_4way`` 29, and the figures of ``hje`` and ``hje_4way`` equal release 1.2's.
+  ``make signoff`` with ``--release`` from a clean checkout of 07e8b34 (88 minutes)
+  rebuilt all five layouts byte for byte and gave SIGNOFF PASS with the lock compared
+  (29, 30, 31, 29 and 30 checks), and every own check passed (``runs/release-1.3.rst``).
+  Release 1.3 is rebuilt from 07e8b34.
+- The review of the change (``doc/design_review.rst``, R1 to R13) is answered there; the
+  serious finding, R1, on the pair's coupling into the frozen base's timing, is closed by
+  the base's sign-off with the pair in place.
+
+Open:
+
+- Global route of the derivative's slice ends with 52 edges one track over the adjusted
+  capacity at the tables' pin edges, and of its top with 8 (one short of real tracks, in
+  the column channel). Detailed routing closes both with no violation.
+- One mutant survives in the slice, at both three and four ways (the bucket pointer
+  written during reset, ``rtl/hje_slice.sv`` line 202). It differs at the outputs only
+  after a reset of a single clock edge, shorter than the specification's minimum. A test
+  that holds ``rst_n`` for one edge in the middle of traffic and then checks the table
+  contents would kill it, but the locked bench keeps to the minimum reset length.
+- The derivative is 1.262 wide to high, in the upper half of the allowed range, because
+  the row of four table pairs sets the slice's width.
+- The engine-wide check reads 20% more than sign-off on a slice alone (the kit's RC
+  settings against sign-off's resistances), runs at the typical corner only, and draws
+  each macro's current at its pins (``runs/engine-drop.rst``).
+- In ``hje_4way`` the two-thirds rule put the pair one period east of the place that
+  measured 0.26 mV better; both are far inside the limit, and the rule was kept.
+- The revision's flat timing reads +12.3 ps of setup, 4.9 ps below release 1.2's +17.2 ps
+  and so just inside the 5 ps allowed, on ``s_axis_r_tready`` (the ingest ready output,
+  away from the column), after the routed repair took a different course.
+- The engine and its revision keep release 1.1's misses (``runs/release-1.1.rst``, section
+  Misses and weaknesses): the slice's shift setup below release 1.0's, power that did not
+  fall, the top's global route overflow, the planned size over the original estimate, and
+  the limits of the RTL checks, the mutants and the DRC draws.

@@ -99,7 +99,7 @@ of the tkeep group hung on a slow net behind the register's QN (88.6 ps).
 Revision trial on the new base                            Final WNS   Flat WNS   Routing
 ========================================================  ==========  =========  ==========
 E1, scripts of release 1.3                                -5.6 ps     -4.1 ps    clean
-E2, E1 with the repair allowed more area a percent gained  -5.6 ps     --         clean
+E2, E1 with more area allowed to the routed repair        -5.6 ps     --         clean
 E3, shared nets' other loads behind a buffer              --          --         28 left
 E4, E3 and the router once more after the repair          +12.1 ps    +17.4 ps   clean
 ========================================================  ==========  =========  ==========

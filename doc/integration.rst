@@ -227,15 +227,12 @@ Static IR drop is held within 3% per rail inside the block, measured from its
 M7 pins. The drops of the two levels add, so the 3% is split into 2% inside a
 slice and 1% in the top (14 mV and 7 mV at 0.70 V). Whatever the chip's own
 grid drops before the M7 pins comes on top of that. The project's analysis of
-the whole engine, slices and top together, reads 4.6 mV on VDD and 4.5 mV on VSS
-(0.65%) in release 1.3, and 6.9 and 6.5 mV (0.98%) in the derivative. Before the
-column's strap pair it read up to 27.6 mV (3.9%) under the column in releases 1.1
-and 1.2. The analysis counts
+the whole engine, slices and top together, reads 7.2 mV on VDD and 7.9 mV on VSS
+(1.1%), and 7.1 mV on both (1.0%) in the derivative. The analysis counts
 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeregfile_64x64``
 on top of their views' power, plus the logic at the activity of the sustained
-workload. The engine then draws 331.7 mW at the typical corner (331.2 mW in
-release 1.0), and sign-off puts the top's worst drop at 0.74% (5.2 mV) and the
-slice's at 0.43% (3.0 mV).
+workload. The engine then draws 331.6 mW at the typical corner, and sign-off puts
+the top's worst drop at 0.64% (4.5 mV) and the slice's at 0.88% (6.2 mV, on VSS).
 
 Routing over the block
 ======================
@@ -323,10 +320,11 @@ later with the same script.
 * M7: the same reservation from the west edge, 2,066 of 6,194 tracks in 130 stripes
   (33.4%), left free by the LEF as in the engine, and the 54.144 um column up the east
   side kept empty of signals.
-* Power and IR: at the workload a slice draws 63.0 mW at the typical corner (49.3 mW
-  at three ways), 51.0 mW of it in its eight tables, and the engine 387.0 mW (331.7 mW at three ways).
-  The static drop is 0.55% (VDD) and 0.47% (VSS) inside a slice, against 2%, and
-  0.77% (VDD, 5.4 mV, beside ``u_slice1``) and 0.56% (VSS) in the top, against 1%.
+* Power and IR: at the workload a slice draws 62.8 mW at the typical corner (49.3 mW
+  at three ways), 51.0 mW of it in its eight tables, and the engine 385.9 mW (331.6 mW
+  at three ways). The static drop is 0.50% (VDD) and 0.60% (VSS) inside a slice,
+  against 2%, and 0.75% (VDD) and 0.83% (VSS, 5.8 mV, beside ``u_slice0``) in the top,
+  against 1%.
 * Scan: each slice chain holds 2,202 flops (2,008 or 2,009 at three ways); the top's
   own chains are unchanged in length (234 on ``pclk``, 2,985 or 2,986 on ``clk``).
   Test patterns must be generated from the derivative's netlists.

@@ -1011,12 +1011,12 @@ and sign-off times the base with the pair in place.
 The load is not even: the last table pair, which draws 12.8 mW (6.4 mW a
 table with the added 3.0 mW), sits in the eastern span. An engine-wide analysis (Engine-wide drop, below)
 put release 1.2's worst drop at 27.2 mV on VDD and 27.6 mV on VSS (3.9%), in
-``u_slice3``'s easternmost table. With the pair it read 4.6 mV and 4.5 mV
-(0.65%) in release 1.3, and the worst point moved to a clock buffer in the
-western span.
-The pair one period east (342.568 um) read 5.1 and 5.2 mV, and one period west
-(330.280 um) 8.0 and 8.6 mV, since that leaves the last tables on a span fed
-from one end (runs record Column straps). One pair is what the drop calls for.
+``u_slice3``'s easternmost table. With the pair it reads 7.2 mV on VDD and 7.9 mV on
+VSS (1.1%), still at that table, since the slices' pins now end at 356.400 um, 5.2 um
+further east of the pair than in release 1.3, where the pair read 4.6 and 4.5 mV.
+On release 1.2's layout the pair one period east (342.568 um) read 5.1 and 5.2 mV, and
+one period west (330.280 um) 8.0 and 8.6 mV, since that leaves the last tables on a
+span fed from one end (runs record Column straps). One pair is what the drop calls for.
 
 A track of the column is free for the revision's routes if its wire and
 spacing keep one more track clear of every reserved stripe, of each strap of
@@ -1052,9 +1052,10 @@ databases carry them. The check runs for the three tops in ``make signoff``,
 against the 3% per rail as a whole, since the drop along a slice's own pins
 belongs to neither sign-off share.
 
-On a slice alone the check reads 3.6 mV where sign-off reads 3.0 mV, 20% more
-for the same grid. Over the engine it reads less than sign-off's two levels
-added (4.6 mV against 3.0 mV in the slice and 5.2 mV in the top), because the
+On a slice alone the check reads 4.7 mV on VDD and 7.1 mV on VSS where sign-off
+reads 3.5 and 6.2 mV, 15 to 35% more for the same grid. Over the engine it reads
+less than sign-off's two levels added (7.2 mV against 3.5 mV in the slice and
+4.5 mV in the top on VDD, 7.9 mV against 6.2 and 4.0 mV on VSS), because the
 top's analysis draws each slice's whole current at the middle of its pins,
 while here the current spreads over the slice's M5 straps and rails as well as
 its M6 pins. Its figures are estimates in the same way as sign-off's: the
@@ -1756,13 +1757,13 @@ for each micron at 49 mW and so about 4.6 mV at the derivative's 63 mW. The top'
 puts a strap of each rail within a micron of every slice's pin midline, which
 ``flow/hje/pdn.tcl`` works out from the slices' pins and so follows the wider slice.
 
-The derivative's sign-off runs measure at the workload: a slice draws 63.0 mW at TT
-(51.0 mW of it in its tables; 49.3 mW at three ways) and drops 3.9 mV (0.55%) on VDD
-and 3.3 mV (0.47%) on VSS, and the engine draws 387.0 mW and its top drops 5.4 mV
-(0.77%) on VDD beside ``u_slice1`` and 3.9 mV (0.56%) on VSS. The column's strap pair follows the
+The derivative's sign-off runs measure at the workload: a slice draws 62.8 mW at TT
+(51.0 mW of it in its tables; 49.3 mW at three ways) and drops 3.5 mV (0.50%) on VDD
+and 4.2 mV (0.60%) on VSS, and the engine draws 385.9 mW and its top drops 5.3 mV
+(0.75%) on VDD beside ``u_slice1`` and 5.8 mV (0.83%) on VSS beside ``u_slice0``. The column's strap pair follows the
 same rule as the base's (Power grid): the last strap west of the column stands at
 337.368 um and the slices' M6 pins end at 390.096 um, which puts the point two thirds
 of the way at 372.520 um and the pair at VSS 373.288 um and VDD 374.232 um, with 45 cut
 arrays a rail. The engine-wide analysis put release 1.2's derivative at 30.8 mV on VDD
-and 32.0 mV on VSS (4.6%) in ``u_slice1``'s easternmost table, and read 6.9 mV and
-6.5 mV (0.98%) with the pair in release 1.3.
+and 32.0 mV on VSS (4.6%) in ``u_slice1``'s easternmost table, and reads 7.1 mV on
+both rails (1.0%) with the pair, in ``u_slice3``'s tables.

@@ -735,3 +735,13 @@ clocks. Area is the die's. Each run has its record beside this table.
      - --
      - 0
      - 108,487
+   * - Release 1.4 record runs (``release-1.4.rst``)
+     - all five
+     - GDS; SIGNOFF PASS: hje_slice 28, hje 29, hje_eco 30 checks; OPEN: hje_4way_slice and
+       hje_4way on the die-area goals in ``signoff/pending`` (all with --record)
+     - +105.2 (slice), +47.7 (base), +11.4 (revision), +101.8 (4-way slice), +16.4 (4-way top)
+     - 0
+     - +9.4, +9.5, +5.7, +9.8, +8.9
+     - 6, 18, 22 and 13 edges, closed by detailed routing
+     - 0
+     - 18,746 and 108,487; 22,624 and 127,160

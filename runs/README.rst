@@ -745,3 +745,14 @@ clocks. Area is the die's. Each run has its record beside this table.
      - 6, 18, 22 and 13 edges, closed by detailed routing
      - 0
      - 18,746 and 108,487; 22,624 and 127,160
+   * - make signoff --release from a clean checkout of 54fff8e, release 1.4 (``make-signoff.rst``,
+       ``release-1.4.rst``)
+     - all five
+     - GDS; SIGNOFF PASS with --release for hje_slice 29, hje 30, hje_eco 31 checks; FAIL for
+       hje_4way_slice and hje_4way on the pending die-area goals; every own check passes
+     - +105.2 (slice), +47.7 (base), +11.4 (revision), +101.8 (4-way slice), +16.4 (4-way top)
+     - 0
+     - +9.4, +9.5, +5.7, +9.8, +8.9
+     - 6, 18, 22 and 13 edges, closed by detailed routing
+     - 0
+     - 18,746 and 108,487; 22,624 and 127,160

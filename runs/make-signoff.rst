@@ -332,3 +332,13 @@ a7d77be8bc131493, derivative's top 5142319813bee275; the slices' are release 1.2
 ``--release`` each sign-off run compared the lock and the record and applied the release
 bars, and all 28 verdicts passed (``release-1.3.rst``, ``release-1.3-excerpts.txt``): the
 five runs gave 29, 30, 31, 29 and 30 checks.
+
+Twelfth run, commit 54fff8e: release 1.4
+----------------------------------------
+
+``make signoff SIGNOFF="signoff run -j 12 --release"`` in a fresh clone of commit 54fff8e,
+placed beside the lock, with an empty ``build/``, took 107 minutes, the layouts built
+one configuration after the other by ``make signoff`` itself. All five layouts came out
+byte for byte as the working checkout's (slice c02c7c6a46443486, top 9d87b1dc03200cc2, revision 032eb7490dd9f398, derivative's slice 553a8dd5909cd5d7 and top bf3be59ca4321406). Of the 28 verdicts 26
+passed; the derivative's two sign-off runs failed with ``--release`` on the die-area goals
+that ``signoff/pending`` lists (``release-1.4.rst``, ``release-1.4-excerpts.txt``).

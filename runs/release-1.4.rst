@@ -55,15 +55,15 @@ The two OPEN verdicts are the derivative's die-area goals in ``signoff/pending``
 (22,624 um2 against 22,410 and 127,160 um2 against 126,430); the top's levels check
 follows its slice's verdict. Each level's main figures against release 1.3's:
 
-=================  ==================  ==================  ==================  =============
-Level              Setup at SS (ps)    Hold at FF (ps)     Shift setup (ps)    IR VDD / VSS
-=================  ==================  ==================  ==================  =============
-``hje_slice``      +105.2 (+104.5)     +9.4 (+10.8)        +6,188.3            0.50 / 0.88%
-``hje``            +47.7 (+26.5)       +9.5 (+10.0)        +4,302.7            0.64 / 0.57%
-``hje_eco``        +11.4 (+26.1)       +5.7 (+7.3)         +4,302.7            0.64 / 0.57%
-``hje_4way_slice`` +101.8 (+99.8)      +9.8 (+11.0)        +6,244.5            0.50 / 0.60%
-``hje_4way``       +16.4 (+45.7)       +8.9 (+8.0)         +4,322.4            0.75 / 0.83%
-=================  ==================  ==================  ==================  =============
+===================  ==================  ==================  ==================  =============
+Level                Setup at SS (ps)    Hold at FF (ps)     Shift setup (ps)    IR VDD / VSS
+===================  ==================  ==================  ==================  =============
+``hje_slice``        +105.2 (+104.5)     +9.4 (+10.8)        +6,188.3            0.50 / 0.88%
+``hje``              +47.7 (+26.5)       +9.5 (+10.0)        +4,302.7            0.64 / 0.57%
+``hje_eco``          +11.4 (+26.1)       +5.7 (+7.3)         +4,302.7            0.64 / 0.57%
+``hje_4way_slice``   +101.8 (+99.8)      +9.8 (+11.0)        +6,244.5            0.50 / 0.60%
+``hje_4way``         +16.4 (+45.7)       +8.9 (+8.0)         +4,322.4            0.75 / 0.83%
+===================  ==================  ==================  ==================  =============
 
 Power at TT on the workload: slice 49.35 mW, engine 331.56 mW, revision 332.31 mW,
 four-way slice 62.78 mW and engine 385.86 mW. The revision adds or moves 1,274 cells of
@@ -85,6 +85,42 @@ drop rose with the slices' M6 pins now ending 5.2 um further east of the column'
 Clean checkout
 --------------
 
-``make signoff SIGNOFF="signoff run -j 12 --release"`` runs in a fresh clone of 54fff8e
-beside the lock, with an empty ``build/``.
+``make signoff SIGNOFF="signoff run -j 12 --release"`` in a fresh clone of 54fff8e beside
+the lock, so that it was compared, with an empty ``build/``, took 107 minutes and
+exited with 2. It rebuilt all five layouts to the working checkout's final DEFs (first
+16 hex digits of SHA-256: slice c02c7c6a46443486, top 9d87b1dc03200cc2, revision 032eb7490dd9f398, derivative's slice 553a8dd5909cd5d7 and top bf3be59ca4321406), so its sign-off runs are the release runs of
+release 1.4. Of the 28 verdicts 26 passed and 2 failed::
 
+    signoff-hje_slice: PASS (SIGNOFF PASS hje_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults)
+    signoff-hje: PASS (SIGNOFF PASS hje: 30 passed; not applicable: frozen, antenna, rebuilt, faults)
+    equiv-top: PASS
+    check-floorplan: PASS
+    reset-check: PASS
+    scan-shift-slice: PASS
+    scan-shift-top: PASS
+    flat-timing: PASS
+    engine-ir: PASS
+    probe-latency: PASS
+    targets: PASS
+    signoff-hje_eco: PASS (SIGNOFF PASS hje_eco: 31 passed; not applicable: antenna, rebuilt, faults)
+    equiv-eco: PASS
+    check-floorplan-eco: PASS
+    flat-timing-eco: PASS
+    engine-ir-eco: PASS
+    targets-eco: PASS
+    signoff-hje_4way_slice: FAIL (SIGNOFF FAIL hje_4way_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults)
+    signoff-hje_4way: FAIL (SIGNOFF FAIL hje_4way (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults)
+    equiv-top_4way: PASS
+    check-floorplan_4way: PASS
+    reset-check_4way: PASS
+    scan-shift-slice_4way: PASS
+    scan-shift-top_4way: PASS
+    flat-timing_4way: PASS
+    engine-ir_4way: PASS
+    probe-latency_4way: PASS
+    targets_4way: PASS
+
+The two failures are the derivative's sign-off runs: with ``--release`` an open item
+fails, and their only open items are the die-area goals in ``signoff/pending`` (and at
+the top the levels check, which follows the slice's verdict). Every own check of the
+three configurations passed. Excerpts are in ``release-1.4-excerpts.txt``.

@@ -369,6 +369,7 @@ accepting beats. In short:
   at least one for every |2^30| units that the other advances.
 
 After each ``rst_n`` the ingest ports open only once the configuration has
-arrived, which takes no more than 12 ``pclk`` periods after the release while
-``presetn`` is high. A seed change is two APB writes followed by an ``rst_n``
-pulse.
+arrived. This takes no more than 12 ``pclk`` periods after the later of the
+``rst_n`` and ``presetn`` releases, or 14 when synchronizer samples resolve on
+their later edge (*Callicarpa-HJE interface*, section Resets at the ports). A
+seed change is two APB writes followed by an ``rst_n`` pulse.

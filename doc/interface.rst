@@ -570,7 +570,12 @@ Resets at the ports
 The times below count rising edges of the reset's clock, starting with the
 first edge after the pin changes. Where two edge numbers are given, the later
 one applies when the synchronizer's first sample goes metastable and resolves
-to the old value.
+to the old value. Where a bound in ``pclk`` periods has two figures, such as
+12 (14), the first holds when every synchronizer sample on the path resolves on
+its first edge, and the second when any of them resolves one edge later, the
+samples of the reset synchronizers included. A bound in ``pclk`` periods with
+one figure, here or elsewhere in this document, holds in both cases. All of
+them assume the nominal clocks.
 
 Core reset alone
 ----------------
@@ -593,8 +598,11 @@ Core reset alone
    * - ``rst_n`` rises
      - The top's logic leaves reset at edge 4 (5) and the slices at edge 6
        (7). ``tready`` stays low until the core has taken its configuration,
-       then rises. This happens no later than 12 ``pclk`` periods after
-       ``rst_n`` rises, provided ``presetn`` stays high in that time.
+       then rises. This happens no later than 12 (13) ``pclk`` periods
+       after ``rst_n`` rises, provided ``presetn`` stays high from the fall of
+       ``rst_n`` until then. The figures include a WINDOW or seed write made
+       around the release, whose unmarked transfer can go ahead of the marked
+       one.
        ``m_axis_res_tvalid`` stays low until records of new tuples arrive.
    * - First accepting cycle
      - The first cycle with ``tready`` high. A beat offered from the first
@@ -645,8 +653,11 @@ Both resets
 -----------
 
 Each port behaves as its reset alone dictates, whatever the order of the
-two edges. The ingest ports open no later than 12 ``pclk`` periods after the
-later of the two releases.
+two edges. The ingest ports open no later than 12 (14) ``pclk`` periods after
+the later of the two releases. This holds too when ``presetn`` falls and rises
+while the core waits for its configuration after an ``rst_n``. The transfer
+that the ``presetn`` release starts is then unmarked, and the ports open with
+the marked one after it.
 
 Where requests meet
 ===================

@@ -252,7 +252,7 @@ module hje_latency_tb;
     int polls;
     rst_n = 1'b0;
     presetn = 1'b0;
-    #(44300);
+    #(50300);
     presetn = 1'b1;
     repeat (2) @(posedge pclk);
     apb_transfer(1'b0, ADDR_ID, 32'd0);

@@ -12,7 +12,7 @@ module hje_reset_check_tb;
 
   // Minimum reset lengths
   localparam int CORE_RESET_PS = 50000;
-  localparam int APB_RESET_PS = 40000;
+  localparam int APB_RESET_PS = 50000;
 
   // The port flops and the logic behind them are in reset from the fourth edge of their own
   // clock after the pin falls, or the fifth when the first synchronizer sample goes
@@ -325,7 +325,10 @@ module hje_reset_check_tb;
     // Both together; presetn is released first
     #($urandom_range(PCLK_PERIOD_PS));
     fork
-      core_reset(CORE_RESET_PS);
+      begin
+        #(1000);
+        core_reset(CORE_RESET_PS);
+      end
       apb_reset(APB_RESET_PS);
     join
     wait_ingest_open("both resets, presetn released first");

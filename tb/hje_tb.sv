@@ -505,7 +505,7 @@ module hje_tb;
     presetn = 0;
     #(35.0);
     checks_on = 1;
-    #(9.3);
+    #(15.3);
     presetn = 1;
     repeat (2) @(posedge pclk);
     if (window != reg_window) apb_write(ADDR_WINDOW, window);
@@ -902,7 +902,7 @@ module hje_tb;
       plan_mix(0, 300, 16, 4);
       base = plan_send(base);
       wait (records_seen > 20);
-      apb_reset_pulse(40.0 + real'(random.range(0, 30000)) / 1000.0);
+      apb_reset_pulse(50.0 + real'(random.range(0, 30000)) / 1000.0);
       fork
         begin
           plan_edges(0, core_window);
@@ -1043,7 +1043,7 @@ module hje_tb;
         presetn = 0;
         #(24.0);
         checks_on = 1;
-        #(16.0);
+        #(26.0);
         presetn = 1;
       end
     join
@@ -1072,7 +1072,7 @@ module hje_tb;
     plan_mix(0, 200, 16, 4);
     void'(plan_send(base_above()));
     wait (records_seen > 10);
-    apb_reset_pulse(40.0);
+    apb_reset_pulse(50.0);
     finish_phase("across a minimum APB reset", (core_window < WINDOW_RESET) ? core_window : WINDOW_RESET,
                  (core_window < WINDOW_RESET) ? WINDOW_RESET : core_window);
     wait_config("APB reset in traffic");
@@ -1087,8 +1087,8 @@ module hje_tb;
         #(real'(offset) * 7.5 + real'(random.range(0, 2000)) / 1000.0);
         case (kind)
           0: core_reset_pulse(50.0);
-          1: apb_reset_pulse(40.0);
-          default: both_resets_pulse(50.0, 40.0);
+          1: apb_reset_pulse(50.0);
+          default: both_resets_pulse(50.0, 50.0);
         endcase
         wait_config($sformatf("reset kind %0d at offset %0d", kind, offset));
         core_window = reg_window;
@@ -1179,7 +1179,7 @@ module hje_tb;
     repeat (30) @(posedge clk);
     apb_write(ADDR_WINDOW, 32'h0000_0040);
     #(real'(random.range(0, 30000)) / 1000.0);
-    apb_reset_pulse(40.0);
+    apb_reset_pulse(50.0);
     apb_expect(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, 1);
     wait_config("APB reset during a transfer");
     void'(feed_push(0, 1, base, 0));

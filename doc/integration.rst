@@ -159,8 +159,8 @@ Clocks and resets
      - Core reset, active low. At least 60 ``clk`` periods and 5 ``pclk``
        periods.
    * - ``presetn``
-     - low ≥ 40 ns
-     - APB reset, active low. At least 4 ``pclk`` periods.
+     - low ≥ 50 ns
+     - APB reset, active low. At least 5 ``pclk`` periods.
 
 Either clock may stop while the other runs and neither reset is asserted.
 APB transfers then complete without wait states, and a configuration or

@@ -647,26 +647,44 @@ Minimum lengths
 
 ``rst_n`` must stay low for at least 60 ``clk`` periods and at least 5
 ``pclk`` periods (50 ns at the nominal clocks). ``presetn`` must stay low for
-at least 4 ``pclk`` periods (40 ns).
+at least 5 ``pclk`` periods (50 ns).
+
+Both lengths are counted with edges as in the interface's Resets at the
+ports: each synchronizer sample, on a reset or on a handshake signal and at
+the assertion or at the release, resolves on its first edge or one edge
+later, independently of the others.
 
 The core needs about six ``clk`` edges to bring the whole pipeline into
 reset (two synchronizer stages, the port stage, the logic stage and two more
 flops to the slices), and one edge in reset for each synchronous reset. Each
 array with state is in flops with a synchronous reset, so one edge clears it.
-The longer figure comes from the configuration handshake. The core's ``need``
-level is low while the core is in reset, and the APB side must see it low
-before it can see the next rise as a new request. Five ``pclk`` periods keep
-``need`` low across at least four ``pclk`` edges, so at least two samples are
-clean even if the first and the last go metastable. The configuration and
-snapshot handshakes are four-phase and level based, so either side can be
+The ``pclk`` figure comes from the configuration handshake. The core's
+``need`` level is low while the core is in reset, and the APB side must read
+it low at one ``pclk`` edge or more before it can see the next rise as a new
+request. ``need`` falls at ``clk`` edge 4 (5) after the fall of ``rst_n`` and
+rises at edge 4 (5) after its release, so a low time of 5 ``pclk`` periods
+keeps it low for more than 48 ns, across at least four ``pclk`` edges. Only
+the first of these samples can resolve to the old value. The configuration
+and snapshot handshakes are four-phase and level based, so either side can be
 reset at any point of a transfer and the other side finishes it after
 release.
 
 The APB side needs four edges (two synchronizer stages, the port stage and
-the logic stage) to clear its logic. Four ``pclk`` periods contain four edges,
-and one of them may be lost to metastability at the assertion, which still
-leaves the logic one edge in reset because the release is delayed by the same
-stages.
+the logic stage) to clear its logic, and the snapshot handshake sets its
+length. The APB logic is in reset from ``pclk`` edge 4 (5) after the fall of
+``presetn``, which clears ``snapshot_start``. The core drops
+``snapshot_ack`` within five ``clk`` periods of that edge, before the next
+``pclk`` edge, and the APB logic reads the drop from edge 7 after the fall of
+``presetn`` when every sample resolves on its first edge, and from edge 9 at
+the latest.
+It must not leave reset before then, since at its first edge out of reset it
+would take a remaining acknowledge as a completed snapshot, and the counter
+registers would read the abandoned snapshot. The logic leaves reset at edge
+4 (5) after the release. A low time of 5 ``pclk`` periods puts the first edge
+after the release at edge 6 after the fall or later, so the logic leaves reset
+at edge 9 or later. With a shorter low time the release can be sampled at
+edge 5 and the logic leave reset at edge 8, where a late acknowledge still
+reads 1.
 
 Configuration crossing
 ======================

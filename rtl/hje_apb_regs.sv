@@ -340,8 +340,8 @@ module hje_apb_regs
     end
   end
 
-  // An ack from before presetn is gone by the release, because presetn lasts at least four
-  // pclk cycles and the core drops ack within three.
+  // An ack from before presetn reads 0 here from pclk edge 9 after presetn falls at the latest,
+  // and presetn lasts at least five pclk cycles, so the logic leaves reset at edge 9 or later.
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       snapshot_valid <= 1'b0;
